@@ -1,0 +1,20 @@
+# OUTLINE
+# First estimate, until RTL freeze fixes the die at 52% utilization of the
+# top core: 733,674 um2 of SRAM plus about 86,000 cells at 13 um2.
+set die_width 2180.0
+set die_height 1635.0
+
+# KEEP-OUT
+# Square of one sixth of the die width, centred on the south edge.
+set keepout_side [expr {$die_width / 6.0}]
+set keepout_x0 [expr {($die_width - $keepout_side) / 2.0}]
+set keepout_x1 [expr {$keepout_x0 + $keepout_side}]
+
+# SPINE AND PARTITIONS
+set trunk_slot 25.0
+set spine_width [expr {$keepout_side + 2.0 * $trunk_slot}]
+set north_strip 130.0
+set side_channel 30.0
+set edge_margin 10.0
+set part_width [expr {floor((($die_width - $spine_width) / 2.0 - $edge_margin) / 0.48) * 0.48}]
+set part_height [expr {floor((($die_height - $north_strip - $side_channel) / 2.0 - $edge_margin) / 3.78) * 3.78}]
