@@ -143,7 +143,6 @@ module caf_top (
   top_dealer u_dealer (
     .clk       (clk),
     .rst_n     (rst_n),
-    .scan_en   (scan_en),
     .q_valid   (q_valid),
     .q_last    (q_last),
     .q_data    (q_data),

@@ -2,7 +2,6 @@
 module top_dealer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        q_valid,
   input  logic        q_last,
   input  logic [15:0] q_data,
@@ -22,49 +21,46 @@ module top_dealer (
   output logic [3:0]  sb_last
 );
 
-  // BIN REGISTERS
-  // Bins arrive in the order channel, k0, k1. After the last one, bin
-  // 16 c + 4 k0 + k1 sits at position 31 - (16 c + 4 k0 + k1).
-  logic        bin_clk;
-  logic [15:0] bin_chain [32];
+  // BIN POSITION
+  // Bins arrive as 32 consecutive values in the order k0, channel, k1.
+  logic [4:0] position;
+  logic [1:0] bin_k0;
+  logic       bin_channel;
+  logic [1:0] bin_k1;
 
-  caf_clock_gate u_bin_gate (
-    .clk       (clk),
-    .enable    (q_valid),
-    .scan_en   (scan_en),
-    .gated_clk (bin_clk)
-  );
-
-  always_ff @(posedge bin_clk) begin
-    bin_chain[0] <= q_data;
-    for (int i = 1; i < 32; i++) begin
-      bin_chain[i] <= bin_chain[i-1];
-    end
-  end
-
-  // BEAT SEQUENCE
-  logic       deal_active;
-  logic [1:0] deal_beat;
+  assign bin_k0 = position[4:3];
+  assign bin_channel = position[2];
+  assign bin_k1 = position[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      deal_active <= 1'b0;
-      deal_beat <= 2'd0;
-    end else if (q_valid & q_last) begin
-      deal_active <= 1'b1;
-      deal_beat <= 2'd0;
-    end else if (deal_active) begin
-      deal_beat <= deal_beat + 2'd1;
-      if (deal_beat == 2'd3) begin
-        deal_active <= 1'b0;
-      end
+      position <= 5'd0;
+    end else if (q_valid) begin
+      position <= q_last ? 5'd0 : position + 5'd1;
+    end
+  end
+
+  // A BIN DELAY
+  // The stream has no gaps, so the A bin of a subband is always four cycles
+  // ahead of its B bin.
+  logic [15:0] a_delay [4];
+
+  always_ff @(posedge clk) begin
+    a_delay[0] <= q_data;
+    for (int i = 1; i < 4; i++) begin
+      a_delay[i] <= a_delay[i-1];
     end
   end
 
   // BEAT REGISTERS
-  // Subband k = k0 + 4 k1 goes to partition k0 as local subband k1. Each
-  // partition has its own copy so that it can be placed near its pins.
+  // Subband k = k0 + 4 k1 goes to partition k0 as local subband k1, when its
+  // B bin arrives. Each partition has its own copy so that it can be placed
+  // near its pins.
   for (genvar part = 0; part < 4; part++) begin : g_part
+    logic beat;
+
+    assign beat = q_valid & bin_channel & (bin_k0 == 2'(part));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         sb_valid[part] <= 1'b0;
@@ -75,9 +71,9 @@ module top_dealer (
         sb_first[part] <= 1'b0;
         sb_last[part] <= 1'b0;
       end else begin
-        sb_valid[part] <= deal_active;
-        if (deal_active) begin
-          sb_sub[part] <= deal_beat;
+        sb_valid[part] <= beat;
+        if (beat) begin
+          sb_sub[part] <= bin_k1;
           sb_index[part] <= tag_index;
           sb_bank[part] <= tag_bank;
           sb_acc[part] <= tag_acc;
@@ -88,9 +84,9 @@ module top_dealer (
     end
 
     always_ff @(posedge clk) begin
-      if (deal_active) begin
-        sb_a[part] <= bin_chain[31 - 4 * part - int'(deal_beat)];
-        sb_b[part] <= bin_chain[15 - 4 * part - int'(deal_beat)];
+      if (beat) begin
+        sb_a[part] <= a_delay[3];
+        sb_b[part] <= q_data;
       end
     end
   end

@@ -7,21 +7,28 @@ module top_fft (
   input  logic               branch_last,
   input  logic [47:0]        branch_data,   // {B.Q, B.I, A.Q, A.I}
   output logic               x_valid,
-  output logic               x_last,        // last of the 32 bins of a frame
+  output logic               x_last,        // last of the 32 bins of a frame, in k0, channel, k1 order
   output logic signed [16:0] x_re,
   output logic signed [16:0] x_im
 );
 
   // BRANCH REGISTERS
   // A shift register with a gated clock. After branch 15, branch p sits at
-  // position 15 - p. The next frame shifts in no earlier than five cycles
-  // later, after the first stage has read all sixteen.
+  // position 15 - p. The first stage shifts it once per butterfly, so that
+  // its four inputs are always at positions 15, 11, 7 and 3. The next frame
+  // shifts in no earlier than five cycles after branch 15, once the first
+  // stage is done, and pushes the leftovers out.
+  logic        first_active;
+  logic [1:0]  first_p0;
+  logic        branch_shift;
   logic        branch_clk;
   logic [47:0] branch_chain [16];
 
+  assign branch_shift = branch_valid | (first_active & (first_p0 != 2'd3));
+
   caf_clock_gate u_branch_gate (
     .clk       (clk),
-    .enable    (branch_valid),
+    .enable    (branch_shift),
     .scan_en   (scan_en),
     .gated_clk (branch_clk)
   );
@@ -35,9 +42,6 @@ module top_fft (
 
   // FIRST STAGE
   // One butterfly per channel and cycle, p0 = 0 to 3.
-  logic       first_active;
-  logic [1:0] first_p0;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_active <= 1'b0;
@@ -62,7 +66,7 @@ module top_fft (
     for (genvar n = 0; n < 4; n++) begin : g_input
       logic [47:0] branch_word;
 
-      assign branch_word = branch_chain[15 - 4 * n - int'(first_p0)];
+      assign branch_word = branch_chain[15 - 4 * n];
       assign first_in_re[channel][n] = branch_word[24 * channel +: 12];
       assign first_in_im[channel][n] = branch_word[24 * channel + 12 +: 12];
     end
@@ -103,16 +107,17 @@ module top_fft (
   end
 
   // TWIDDLE STREAM
-  // Read order is channel, k0, p0, so that the four inputs of one second
-  // stage butterfly arrive back to back.
+  // Read order is k0, channel, p0, so that the four inputs of one second
+  // stage butterfly arrive back to back and the B bins of a subband follow
+  // its A bins four cycles later.
   logic       read_active;
   logic [4:0] read_index;
   logic       read_channel;
   logic [1:0] read_k0;
   logic [1:0] read_p0;
 
-  assign read_channel = read_index[4];
-  assign read_k0 = read_index[3:2];
+  assign read_k0 = read_index[4:3];
+  assign read_channel = read_index[2];
   assign read_p0 = read_index[1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin

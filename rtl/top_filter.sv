@@ -29,8 +29,8 @@ module top_filter (
   // PAIR SEQUENCE
   // stage[i] is high i cycles after the pair was captured. Pairs are at least
   // five cycles apart, so two pairs never need the same resource.
-  logic [8:1] stage;
-  logic [8:1] stage_last;
+  logic [9:1] stage;
+  logic [9:1] stage_last;
   logic [3:0] branch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,8 +38,8 @@ module top_filter (
       stage <= '0;
       stage_last <= '0;
     end else begin
-      stage <= {stage[7:1], pair_valid};
-      stage_last <= {stage_last[7:1], pair_valid & (pair_branch == 4'd15)};
+      stage <= {stage[8:1], pair_valid};
+      stage_last <= {stage_last[8:1], pair_valid & (pair_branch == 4'd15)};
     end
   end
 
@@ -127,16 +127,22 @@ module top_filter (
   end
 
   // MULTIPLY-ACCUMULATE
-  // One lane per component. The rounding constant 2^14 enters with tap 0.
+  // One lane per component. Each 12x16 product is formed as two 6x16 halves
+  // and summed in the next cycle, because a full multiplier leaves no margin
+  // at the slow corner. The rounding constant 2^14 enters with tap 0.
+  logic signed [21:0]             product_low [4];
+  logic signed [21:0]             product_high [4];
   logic signed [PRODUCT_BITS-1:0] product [4];
   logic signed [PRODUCT_BITS-1:0] accumulator [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     always_ff @(posedge clk) begin
-      product[lane] <= $signed(operand[12*lane +: 12]) * coefficient;
-      if (stage[4]) begin
+      product_low[lane] <= $signed({1'b0, operand[12*lane +: 6]}) * coefficient;
+      product_high[lane] <= $signed(operand[12*lane+6 +: 6]) * coefficient;
+      product[lane] <= (PRODUCT_BITS'(product_high[lane]) <<< 6) + PRODUCT_BITS'(product_low[lane]);
+      if (stage[5]) begin
         accumulator[lane] <= product[lane] + PRODUCT_BITS'(16384);
-      end else if (stage[5] | stage[6] | stage[7]) begin
+      end else if (stage[6] | stage[7] | stage[8]) begin
         accumulator[lane] <= accumulator[lane] + product[lane];
       end
     end
@@ -144,7 +150,7 @@ module top_filter (
     assign branch_data[12*lane +: 12] = accumulator[lane][26:15];
   end
 
-  assign branch_valid = stage[8];
-  assign branch_last = stage_last[8];
+  assign branch_valid = stage[9];
+  assign branch_last = stage_last[9];
 
 endmodule

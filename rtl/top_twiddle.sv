@@ -16,7 +16,7 @@ module top_twiddle #(
   output logic signed [14:0]      out_im
 );
 
-  localparam int HIGH_BITS = WIDTH - 8;
+  localparam int HIGH_BITS = WIDTH - 7;
   localparam int SUM_BITS = 31;
 
   // TWIDDLE TABLE
@@ -90,25 +90,25 @@ module top_twiddle #(
   end
 
   // PARTIAL PRODUCTS
-  // Each operand is split at bit 8 so that no multiplier is wider than 9x16.
-  logic signed [24:0]          low_re_cos;
-  logic signed [24:0]          low_im_sin;
-  logic signed [24:0]          low_im_cos;
-  logic signed [24:0]          low_re_sin;
+  // Each operand is split at bit 7 so that no multiplier is wider than 8x16.
+  logic signed [23:0]           low_re_cos;
+  logic signed [23:0]           low_im_sin;
+  logic signed [23:0]           low_im_cos;
+  logic signed [23:0]           low_re_sin;
   logic signed [HIGH_BITS+15:0] high_re_cos;
   logic signed [HIGH_BITS+15:0] high_im_sin;
   logic signed [HIGH_BITS+15:0] high_im_cos;
   logic signed [HIGH_BITS+15:0] high_re_sin;
 
   always_ff @(posedge clk) begin
-    low_re_cos <= $signed({1'b0, y_re[7:0]}) * cos_value;
-    low_im_sin <= $signed({1'b0, y_im[7:0]}) * sin_value;
-    low_im_cos <= $signed({1'b0, y_im[7:0]}) * cos_value;
-    low_re_sin <= $signed({1'b0, y_re[7:0]}) * sin_value;
-    high_re_cos <= $signed(y_re[WIDTH-1:8]) * cos_value;
-    high_im_sin <= $signed(y_im[WIDTH-1:8]) * sin_value;
-    high_im_cos <= $signed(y_im[WIDTH-1:8]) * cos_value;
-    high_re_sin <= $signed(y_re[WIDTH-1:8]) * sin_value;
+    low_re_cos <= $signed({1'b0, y_re[6:0]}) * cos_value;
+    low_im_sin <= $signed({1'b0, y_im[6:0]}) * sin_value;
+    low_im_cos <= $signed({1'b0, y_im[6:0]}) * cos_value;
+    low_re_sin <= $signed({1'b0, y_re[6:0]}) * sin_value;
+    high_re_cos <= $signed(y_re[WIDTH-1:7]) * cos_value;
+    high_im_sin <= $signed(y_im[WIDTH-1:7]) * sin_value;
+    high_im_cos <= $signed(y_im[WIDTH-1:7]) * cos_value;
+    high_re_sin <= $signed(y_re[WIDTH-1:7]) * sin_value;
   end
 
   // PRODUCTS
@@ -118,10 +118,10 @@ module top_twiddle #(
   logic signed [SUM_BITS-1:0] re_sin;
 
   always_ff @(posedge clk) begin
-    re_cos <= (SUM_BITS'(high_re_cos) <<< 8) + SUM_BITS'(low_re_cos);
-    im_sin <= (SUM_BITS'(high_im_sin) <<< 8) + SUM_BITS'(low_im_sin);
-    im_cos <= (SUM_BITS'(high_im_cos) <<< 8) + SUM_BITS'(low_im_cos);
-    re_sin <= (SUM_BITS'(high_re_sin) <<< 8) + SUM_BITS'(low_re_sin);
+    re_cos <= (SUM_BITS'(high_re_cos) <<< 7) + SUM_BITS'(low_re_cos);
+    im_sin <= (SUM_BITS'(high_im_sin) <<< 7) + SUM_BITS'(low_im_sin);
+    im_cos <= (SUM_BITS'(high_im_cos) <<< 7) + SUM_BITS'(low_im_cos);
+    re_sin <= (SUM_BITS'(high_re_sin) <<< 7) + SUM_BITS'(low_re_sin);
   end
 
   // ROTATION AND ROUNDING
