@@ -170,8 +170,10 @@ Reason Start refused because
 8      the crossing is held in reset by ``rst_n`` (ERROR response)
 ====== ========================================================================
 
-The largest lag is ``lag_start + 15 * lag_stride + LANES - 1``. The checks are
-made in the order of the table and the first that fails gives the reason.
+The largest lag is ``lag_start + 15 * lag_stride + LANES - 1``. A write to
+``CTRL`` while the crossing is held in reset always gives reason 8. Otherwise
+the checks are made in the order of the table and the first that fails gives
+the reason.
 
 Search sequence
 ---------------
@@ -215,15 +217,16 @@ Field                     Value
 ``lag_stride``            max(``LANES``, ``lag_stride`` >> 1)
 span                      15 * ``lag_stride`` + ``LANES`` - 1 (new stride)
 limit                     ``lag_start0`` + 15 * ``lag_stride0`` + ``LANES`` - 1 - span
-centre start              L - (span >> 1), signed
+centre start              L - 7 * ``lag_stride`` - (``LANES`` >> 1), signed (new stride)
 ``lag_start``             centre start clamped to 0 ... limit
 ``bulk_delay``            ``bulk_delay`` + 16 * (centre start - ``lag_start``)
 ``mask``                  OR of bit ``subband`` over the valid entries of the list
 ``level``                 ``level`` + 1
 ========================= =====================================================
 
-The largest lag of every later window therefore stays within that of the first,
-so the first window's warm-up check covers the whole search.
+The centre start puts the previous best lag on lane ``LANES`` >> 1 of
+cluster 7. The largest lag of every later window stays within that of the
+first, so the first window's warm-up check covers the whole search.
 
 Resets
 ------

@@ -108,6 +108,8 @@ class Search:
 def start_reason(search, pending=False, crossing_reset=False):
     """Reason code of a start write, 0 when the start is accepted."""
     largest = search.largest_lag()
+    if crossing_reset:
+        return 8
     if search.lag_stride < LANES:
         return 1
     if largest > MAX_LAG:
@@ -122,8 +124,6 @@ def start_reason(search, pending=False, crossing_reset=False):
         return 6
     if pending:
         return 7
-    if crossing_reset:
-        return 8
     return 0
 
 
@@ -180,7 +180,7 @@ def filter_bank(pairs, poison_seed=None):
                     x = samples[k - 16 * t]
                 else:
                     x = (0, 0)
-                tap = PROTOTYPE[16 * t + phase]
+                tap = PROTOTYPE[16 * t + BRANCHES - 1 - phase]
                 sums[0] += tap * x[0]
                 sums[1] += tap * x[1]
             v = ((sums[0] + (1 << 14)) >> 15, (sums[1] + (1 << 14)) >> 15)
@@ -338,7 +338,7 @@ def next_window(window, first, merged):
     stride = max(LANES, window["lag_stride"] >> 1)
     span = (CLUSTERS - 1) * stride + LANES - 1
     limit = first["lag_start"] + (CLUSTERS - 1) * first["lag_stride"] + LANES - 1 - span
-    centre = best_lag - (span >> 1)
+    centre = best_lag - 7 * stride - (LANES >> 1)
     start = min(max(centre, 0), limit)
     mask = 0
     for entry in merged:

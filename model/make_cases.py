@@ -252,7 +252,7 @@ def main():
         write(folder, "stream.hex", ["%013x" % word for word in stream])
         setup = [(model.REG_IRQ_ENABLE, 1)] + writes + [(model.REG_CTRL, 1)]
         write(folder, "setup.hex", ["%03x%08x" % (address, data) for address, data in setup])
-        plan = [len(stream), case["setup_pair"], search.levels, run["result_bulk"]] + tusers + lasts
+        plan = [len(stream), case["setup_pair"], search.levels, run["result_bulk"] & 0xFFFFFF] + tusers + lasts
         write(folder, "plan.hex", ["%08x" % (value & 0xFFFFFFFF) for value in plan])
         write(folder, "requests.hex", ["%016x" % beat for beat in run["requests"]])
         write(folder, "result.hex", ["%016x" % beat for beat in run["result"]])

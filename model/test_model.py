@@ -50,7 +50,7 @@ def formula(samples, k, p):
     for t in range(4):
         if k - 16 * t >= 0:
             for c in range(2):
-                total[c] += taps[16 * t + p] * samples[k - 16 * t][c]
+                total[c] += taps[16 * t + 15 - p] * samples[k - 16 * t][c]
     return [value / 2 ** 15 for value in total]
 
 
@@ -138,7 +138,7 @@ check([model.deal(subband) for subband in (0, 5, 10, 15)] == [(0, 0), (1, 1), (2
 # NEXT WINDOW
 
 first = {"bulk_delay": 1000, "mask": 0xFFFF, "lag_start": 0, "lag_stride": 12, "level": 0}
-for lag, expected in [(171, (1000 + 16 * 35, 90, 6)), (100, (1000, 54, 6)), (20, (1000 - 16 * 26, 0, 6))]:
+for lag, expected in [(171, (1000 + 16 * 37, 90, 6)), (100, (1000, 56, 6)), (20, (1000 - 16 * 24, 0, 6))]:
     following = model.next_window(first, first, [(True, 3, lag, 9)] + [(True, 10, 0, 1)] * 7)
     got = (following["bulk_delay"], following["lag_start"], following["lag_stride"])
     check(got == expected, "next window after lag %d: %s, expected %s" % (lag, got, expected))
@@ -146,10 +146,10 @@ for lag, expected in [(171, (1000 + 16 * 35, 90, 6)), (100, (1000, 54, 6)), (20,
 second = {"bulk_delay": 1560, "mask": 0x0408, "lag_start": 90, "lag_stride": 6, "level": 1}
 following = model.next_window(second, first, [(True, 3, 183, 9)] + [model.INVALID] * 7)
 check((following["lag_start"], following["lag_stride"], following["bulk_delay"], following["mask"])
-      == (120, 4, 1560 + 16 * 32, 0x0008), "second zoom clamp")
+      == (120, 4, 1560 + 16 * 33, 0x0008), "second zoom clamp")
 contiguous = {"bulk_delay": -8388608, "mask": 1, "lag_start": 129, "lag_stride": 4, "level": 0}
 following = model.next_window(contiguous, contiguous, [(True, 0, 192, 9)] + [model.INVALID] * 7)
-check((following["lag_start"], following["bulk_delay"]) == (129, -8388608 + 512), "contiguous grid clamp")
+check((following["lag_start"], following["bulk_delay"]) == (129, -8388608 + 528), "contiguous grid clamp")
 
 
 # START CHECKS
@@ -177,8 +177,8 @@ for fields, options, reason in [({}, {}, 0),
                                 ({"levels": 9}, {}, 6),
                                 ({}, {"pending": True}, 7),
                                 ({}, {"crossing_reset": True}, 8),
-                                ({"mask": 0}, {"crossing_reset": True}, 4),
-                                ({}, {"pending": True, "crossing_reset": True}, 7)]:
+                                ({"mask": 0}, {"crossing_reset": True}, 8),
+                                ({}, {"pending": True, "crossing_reset": True}, 8)]:
     got = model.start_reason(search(**fields), **options)
     check(got == reason, "start check %s %s gives %d, expected %d" % (fields, options, got, reason))
 
