@@ -1,0 +1,75 @@
+include flow/common.mk
+
+PART_DIR := $(BUILD)/caf_part
+PART_FLOW := flow/part
+
+# SOURCES
+PART_RTL ?= rtl/caf_pkg.sv rtl/caf_coef_pkg.sv rtl/caf_part.sv $(sort $(wildcard rtl/part_*.sv)) \
+	rtl/caf_sram_256x64.sv rtl/caf_sram_256x16.sv rtl/caf_sram_256x32.sv \
+	rtl/caf_clock_gate.sv rtl/caf_sync.sv rtl/caf_reset_sync.sv
+PART_SDC := constraints/caf_part_func.sdc constraints/caf_part_shift.sdc constraints/caf_part_ports.sdc
+PART_MACROS := 256x64 256x16 256x32
+export PART_MACRO_LEFS := $(call sram_lef,$(PART_MACROS))
+export PART_MACRO_LIBS_SLOW := $(call sram_lib,$(PART_MACROS),slow_1p08V_125C)
+export PART_MACRO_LIBS_TYP := $(call sram_lib,$(PART_MACROS),typ_1p20V_25C)
+export PART_MACRO_LIBS_FAST := $(call sram_lib,$(PART_MACROS),fast_1p32V_m55C)
+export PART_DIR
+export QT_QPA_PLATFORM ?= offscreen
+
+PART_SETUP := $(call stamp,$(PART_FLOW)/setup.tcl flow/outline.tcl $(PART_SDC))
+
+.PHONY: part-synth part-floorplan part-pdn part-place part-abstract part-check part-clean
+part-synth: $(PART_DIR)/1_synth.v
+part-floorplan: $(PART_DIR)/2_floorplan.odb
+part-pdn: $(PART_DIR)/3_pdn.odb
+part-place: $(PART_DIR)/4_place.odb
+part-abstract: $(PART_DIR)/views/caf_part.lef
+
+# 1 SYNTHESIS
+$(PART_DIR)/1_synth.v: $(call stamp,flow/synth.tcl $(PART_RTL)) $(call value_stamp,part_rtl,$(PART_RTL))
+	@echo "part-synth"
+	@$(call run,$(PART_DIR)/logs/1_synth.log,env SYNTH_TOP=caf_part SYNTH_OUTPUT=$@ \
+		SYNTH_RTL="$(PART_RTL)" SYNTH_CELL_LIB=$(CELL_LIB_SLOW) \
+		SYNTH_MACRO_LIBS="$(PART_MACRO_LIBS_SLOW)" SYNTH_PERIOD_PS=7500 \
+		$(YOSYS) -c flow/synth.tcl)
+	@cat $(PART_DIR)/1_synth.cells.txt
+
+# 2 FLOORPLAN
+$(PART_DIR)/2_floorplan.odb: $(call stamp,$(PART_DIR)/1_synth.v $(PART_FLOW)/floorplan.tcl) $(PART_SETUP)
+	@echo "part-floorplan"
+	@$(call run,$(PART_DIR)/logs/2_floorplan.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/floorplan.tcl)
+
+# 3 POWER GRID
+$(PART_DIR)/3_pdn.odb: $(call stamp,$(PART_DIR)/2_floorplan.odb $(PART_FLOW)/pdn.tcl) $(PART_SETUP)
+	@echo "part-pdn"
+	@$(call run,$(PART_DIR)/logs/3_pdn.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/pdn.tcl)
+
+# 4 PLACEMENT
+$(PART_DIR)/4_place.odb: $(call stamp,$(PART_DIR)/3_pdn.odb $(PART_FLOW)/place.tcl $(PART_FLOW)/check.tcl) $(PART_SETUP)
+	@echo "part-place"
+	@$(call run,$(PART_DIR)/logs/4_place.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/place.tcl)
+
+# 5 ABSTRACT
+# The top can start before placement: make part-abstract PART_ABSTRACT_FROM=3_pdn
+PART_ABSTRACT_FROM ?= 4_place
+export PART_ABSTRACT_FROM
+$(PART_DIR)/views/caf_part.lef: $(call stamp,$(PART_DIR)/$(PART_ABSTRACT_FROM).odb $(PART_FLOW)/abstract.tcl) \
+		$(call value_stamp,part_abstract_from,$(PART_ABSTRACT_FROM)) $(PART_SETUP)
+	@echo "part-abstract from $(PART_ABSTRACT_FROM)"
+	@$(call run,$(PART_DIR)/logs/5_abstract_fast.log,env CORNER=fast $(OPENROAD) -no_init -exit $(PART_FLOW)/abstract.tcl)
+	@$(call run,$(PART_DIR)/logs/5_abstract_typ.log,env CORNER=typ $(OPENROAD) -no_init -exit $(PART_FLOW)/abstract.tcl)
+	@$(call run,$(PART_DIR)/logs/5_abstract_slow.log,env CORNER=slow $(OPENROAD) -no_init -exit $(PART_FLOW)/abstract.tcl)
+
+# CHECKS
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal or overlapping macro and an unconnected supply pin.
+PART_CHECK_ODB ?= $(PART_DIR)/4_place.odb
+part-check: $(PART_CHECK_ODB)
+	@for mode in func shift; do \
+		$(call run,$(PART_DIR)/logs/check_$$mode.log,env CHECK_ODB=$(PART_CHECK_ODB) \
+			CHECK_SDC=constraints/caf_part_$$mode.sdc $(OPENROAD) -no_init -exit $(PART_FLOW)/check.tcl) || exit 1; \
+		grep -E '^(PASS|FAIL)' $(PART_DIR)/logs/check_$$mode.log | sed "s/^/$$mode: /"; \
+	done
+
+part-clean:
+	rm -rf $(PART_DIR)

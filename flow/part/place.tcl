@@ -1,0 +1,103 @@
+source flow/part/setup.tcl
+source flow/part/check.tcl
+read_db $part_dir/3_pdn.odb
+read_libraries {slow fast}
+read_flow_constraints
+set_parasitics
+set block [ord::get_db_block]
+
+# GLOBAL PLACEMENT
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.94}]
+global_placement -timing_driven -routability_driven -density $density
+
+# SCAN CHAINS
+# Flops are ordered along a serpentine of 40 um bands, west to east and back,
+# from the south edge up, and the order is cut into two equal chains. All
+# flops are in the clk domain, the lane, history, list and upstream gates
+# included.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set band [expr {40 * [$block getDefUnits]}]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  lassign [centre $inst] x y
+  set row [expr {$y / $band}]
+  lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+set half [expr {([llength $flops] + 1) / 2}]
+set chains [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
+
+# A chain must not end on a synchronizer's first stage.
+proc chain_end_ok {chain} {
+  return [expr {![string match *stage1* [[lindex $chain end] getName]]}]
+}
+
+set scan_enable [$block findNet scan_en]
+for {set index 0} {$index < 2} {incr index} {
+  set chain [lindex $chains $index]
+  if {![chain_end_ok $chain]} {
+    set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+  }
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    [$block findBTerm "scan_in\[$index\]"] connect $net
+  }
+  foreach flop $chain {
+    [$flop findITerm SCD] connect $net
+    set net [[$flop findITerm Q] getNet]
+  }
+
+  # The RTL ties scan_out low until the chain is stitched.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  foreach iterm [$tied getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+  if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    odb::dbNet_destroy $tied
+  }
+  $port connect $net
+  puts "chain $index: [llength $chain] flops, ends at [[lindex $chain end] getName]"
+}
+
+# CHECKS AFTER GLOBAL PLACEMENT
+estimate_parasitics -placement
+run_checks {check_constraints check_macros}
+
+# REPAIR AND LEGALIZATION
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+run_checks {{check_macros 1} check_supplies}
+
+# REPORTS
+# Worst setup at the slow corner with ideal clocks and parasitics from the
+# placement, against the functional constraints.
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage 4_place
+
+# PICTURE
+# Needs QT_QPA_PLATFORM=offscreen without a display.
+save_image -resolution 1.0 $part_dir/4_place.png

@@ -1,0 +1,110 @@
+yosys -import
+
+# SETTINGS
+set top $::env(SYNTH_TOP)
+set output $::env(SYNTH_OUTPUT)
+set cell_lib $::env(SYNTH_CELL_LIB)
+set macro_libs [expr {[info exists ::env(SYNTH_MACRO_LIBS)] ? $::env(SYNTH_MACRO_LIBS) : {}}]
+set blackboxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : {}}]
+set period_ps $::env(SYNTH_PERIOD_PS)
+file mkdir [file dirname $output]
+
+# Clock gates are only instantiated, through their wrapper.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+
+# LIBRARIES
+# Cells and macros enter as black boxes, so the RTL keeps its instances of the
+# SRAMs and of sg13g2_slgcp_1.
+read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$macro_libs
+set slang_args {}
+foreach module [concat $blackboxes [tee -q -s result.string select -list-mod =A:liberty_cell]] {
+  lappend slang_args --blackboxed-module $module
+}
+
+# ELABORATION
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$slang_args {*}$::env(SYNTH_RTL)
+setattr -unset init
+hierarchy -check -top $top
+foreach module $blackboxes {
+  blackbox $module
+}
+
+# GENERIC SYNTHESIS
+synth -flatten -top $top -run :fine -extra-map +/choices/kogge-stone.v
+synth -top $top -run fine:check
+chformal -remove
+delete {t:$print}
+opt -purge
+
+# FLOP NAMES
+# Name every flop after the register it holds, so that scan, the floorplan
+# checks and later ECOs can find it by its RTL name.
+splitnets
+yosys rename -wire t:*DFF*
+
+# MAPPING
+dfflibmap -liberty $cell_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# ABC's delay-driven map met the clock where its speed script missed by over
+# a nanosecond. Its buffers are removed again at the floorplan.
+set constraints [file join [file dirname $output] abc.constr]
+set channel [open $constraints w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+  -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $period_ps
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+# REPORTS
+tee -o [file rootname $output].check.txt check
+check -assert -mapped
+tee -o [file rootname $output].stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $output
+
+# Count without the buffers and tie cells, which placement redoes.
+set channel [open $cell_lib]
+set text [read $channel]
+close $channel
+set area [dict create]
+foreach {match name value} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([0-9.]+)} $text] {
+  dict set area $name $value
+}
+set cells 0
+set cell_area 0.0
+set buffers 0
+set ties 0
+set flops 0
+set macros 0
+foreach type [dict keys $area] {
+  set count [lindex [tee -q -s result.string select -count $top/t:$type] 0]
+  if {$count == 0} continue
+  if {[string match sg13g2_buf_* $type]} {
+    incr buffers $count
+  } elseif {[string match sg13g2_tie* $type]} {
+    incr ties $count
+  } else {
+    incr cells $count
+    set cell_area [expr {$cell_area + $count * [dict get $area $type]}]
+    if {[string match sg13g2_*df* $type]} {
+      incr flops $count
+    }
+  }
+}
+set all [lindex [tee -q -s result.string select -count $top/t:*] 0]
+set macros [expr {$all - $cells - $buffers - $ties}]
+set channel [open [file rootname $output].cells.txt w]
+puts $channel [format "cells %d\narea_um2 %.1f\nflops %d\nbuffers %d\nties %d\nmacros %d" \
+  $cells $cell_area $flops $buffers $ties $macros]
+close $channel
+log [format "CELLS %d cells, %.1f um2 without buffers and ties (%d flops, %d buffers, %d ties, %d macros)" \
+  $cells $cell_area $flops $buffers $ties $macros]
