@@ -123,7 +123,9 @@ module top_filter (
     end else begin
       operand <= tap_data;
     end
-    coefficient <= caf_coef_pkg::prototype_tap({tap, branch});
+    // Taps run against time inside each 16-pair block, so branch p takes
+    // prototype tap 16 t + 15 - p.
+    coefficient <= caf_coef_pkg::prototype_tap({tap, ~branch});
   end
 
   // MULTIPLY-ACCUMULATE

@@ -105,6 +105,7 @@ module top_schedule (
   logic [11:0]        span;
   logic signed [12:0] limit;
   logic signed [12:0] centre;
+  logic [11:0]        centre_offset;
   logic [7:0]         start_next;
   logic signed [12:0] delta;
   logic [7:0]         stride_half;
@@ -119,11 +120,12 @@ module top_schedule (
       end
       3'd1: begin
         span <= ({stride_next, 4'd0} | 12'(LANES - 1)) - 12'(stride_next);
+        centre_offset <= ({1'b0, stride_next, 3'd0} - 12'(stride_next)) + 12'(LANES >> 1);
         largest_first <= 12'(settings.lag_start) + span_first + 12'(LANES - 1);
       end
       3'd2: begin
         limit <= $signed({1'b0, largest_first}) - $signed({1'b0, span});
-        centre <= $signed({5'd0, list[0].lag}) - $signed({2'd0, span[11:1]});
+        centre <= $signed({5'd0, list[0].lag}) - $signed({1'b0, centre_offset});
       end
       3'd3: begin
         if (centre < 13'sd0) begin

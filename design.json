@@ -1,0 +1,112 @@
+{
+  "top": "caf_top",
+  "files": [
+    "rtl/caf_pkg.sv",
+    "rtl/caf_coef_pkg.sv",
+    "rtl/caf_sync.sv",
+    "rtl/caf_reset_sync.sv",
+    "rtl/caf_clock_gate.sv",
+    "rtl/caf_sram_64x64.sv",
+    "rtl/caf_sram_256x64.sv",
+    "rtl/caf_sram_256x16.sv",
+    "rtl/caf_sram_256x32.sv",
+    "rtl/part_write_buffer.sv",
+    "rtl/part_sequencer.sv",
+    "rtl/part_a_buffer.sv",
+    "rtl/part_history.sv",
+    "rtl/part_lane.sv",
+    "rtl/part_magnitude.sv",
+    "rtl/part_power.sv",
+    "rtl/part_sorter.sv",
+    "rtl/part_merge.sv",
+    "rtl/caf_part.sv",
+    "rtl/top_capture.sv",
+    "rtl/top_filter.sv",
+    "rtl/top_butterfly.sv",
+    "rtl/top_twiddle.sv",
+    "rtl/top_fft.sv",
+    "rtl/top_requant.sv",
+    "rtl/top_dealer.sv",
+    "rtl/top_window.sv",
+    "rtl/top_schedule.sv",
+    "rtl/top_request_link.sv",
+    "rtl/top_ahb.sv",
+    "rtl/top_cross_hclk.sv",
+    "rtl/top_cross_clk.sv",
+    "rtl/caf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "caf_tb",
+    "files": [
+      "tb/caf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=grid",
+      "+test=mask",
+      "+test=ties",
+      "+test=dwell",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=reset_sweep",
+      "+test=both_resets +seed=3",
+      "+test=first_cycle",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/caf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "caf_part"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/caf_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_request_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
