@@ -178,6 +178,39 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+# Follows a net through the buffers and inverters that repair put on it, to
+# the net that reaches the next scan input or port (breadth first).
+proc through_buffers {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0 && [dict size $seen] < 256} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$current getName]]} continue
+    dict set seen [$current getName] 1
+    if {[llength [$current getBTerms]] > 0} {
+      return $current
+    }
+    foreach iterm [$current getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $current
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf* $master] || \
+          [string match sg13g2_inv* $master] || [string match sg13g2_dlygate* $master])} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $net
+}
+
 proc check_chains {chains} {
   set scan_flops {}
   foreach inst [$::block getInsts] {
@@ -203,6 +236,7 @@ proc check_chains {chains} {
     set ok 1
     set domains {}
     while {1} {
+      set net [through_buffers $net]
       set next ""
       foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -226,7 +260,7 @@ proc check_chains {chains} {
       set net [$q getNet]
     }
     set ends_at_port 0
-    foreach bterm_out [$net getBTerms] {
+    foreach bterm_out [[through_buffers $net] getBTerms] {
       if {[$bterm_out getName] eq "scan_out\[$chain\]"} {
         set ends_at_port 1
       }

@@ -28,3 +28,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched by the flow after global placement"
 stage = "layout"
+
+# PORT BUDGETS
+# Derived in the plan, section Partition budgets. The minimum input delays are
+# negative by the OCV on the unshared tree of two partitions, so that each
+# partition repairs hold on its own inputs in every placement.
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["sb_*", "cfg_*", "part_id*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+input_ns = [-0.5, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cin_*"]
+input_ns = [-0.5, 3.7]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["cout_*"]
+output_ns = [0.0, 3.7]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 3.0]
+load_ff = 10
