@@ -1,5 +1,4 @@
 #!/bin/bash
-# Four-state check that the control outputs of caf_top are known after reset.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
