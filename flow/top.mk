@@ -1,0 +1,56 @@
+include flow/common.mk
+
+TOP_DIR := $(BUILD)/caf_top
+TOP_FLOW := flow/top
+
+# SOURCES
+# caf_part is a black box here; its RTL is read for the ports only.
+TOP_RTL ?= rtl/caf_pkg.sv rtl/caf_coef_pkg.sv rtl/caf_top.sv $(sort $(wildcard rtl/top_*.sv)) \
+	rtl/caf_part.sv $(sort $(wildcard rtl/part_*.sv)) rtl/caf_sram_256x64.sv rtl/caf_sram_256x16.sv rtl/caf_sram_256x32.sv \
+	rtl/caf_sram_64x64.sv rtl/caf_clock_gate.sv rtl/caf_sync.sv rtl/caf_reset_sync.sv
+TOP_SDC := constraints/caf_top_func.sdc constraints/caf_top_shift.sdc constraints/caf_top_common.sdc
+
+# PARTITION VIEWS
+# From part-abstract; a scratch abstract in $(TOP_DIR)/scratch serves until then.
+PART_VIEWS ?= $(BUILD)/caf_part/views
+export PART_LEF ?= $(PART_VIEWS)/caf_part.lef
+export PART_LIB_SLOW ?= $(PART_VIEWS)/caf_part_slow.lib
+export PART_LIB_FAST ?= $(PART_VIEWS)/caf_part_fast.lib
+TOP_SETUP := $(call stamp,$(TOP_FLOW)/platform.tcl flow/outline.tcl $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST))
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-clean
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+# 1 SYNTHESIS
+$(TOP_DIR)/1_synth.v: $(call stamp,flow/synth.tcl $(TOP_RTL)) $(call value_stamp,top_rtl,$(TOP_RTL))
+	@echo "top-synth"
+	@$(call run,$(TOP_DIR)/logs/1_synth.log,env SYNTH_TOP=caf_top SYNTH_OUTPUT=$@ \
+		SYNTH_RTL="$(TOP_RTL)" SYNTH_CELL_LIB=$(CELL_LIB_SLOW) SYNTH_BLACKBOXES=caf_part \
+		SYNTH_MACRO_LIBS="$(call sram_lib,64x64 256x64 256x16 256x32,slow_1p08V_125C)" SYNTH_PERIOD_PS=7500 \
+		$(YOSYS) -c flow/synth.tcl)
+	@cat $(TOP_DIR)/1_synth.cells.txt
+
+# 2 FLOORPLAN
+$(TOP_DIR)/2_floorplan.odb: $(call stamp,$(TOP_DIR)/1_synth.v $(TOP_FLOW)/2_floorplan.tcl) $(TOP_SETUP)
+	@echo "top-floorplan"
+	@$(call run,$(TOP_DIR)/logs/2_floorplan.log,env SYNTH_NETLIST=$(TOP_DIR)/1_synth.v OUTPUT_DB=$@ \
+		$(OPENROAD) -no_init -exit $(TOP_FLOW)/2_floorplan.tcl)
+	@tail -8 $(TOP_DIR)/logs/2_floorplan.log
+
+# 3 POWER GRID
+$(TOP_DIR)/3_pdn.odb: $(call stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/3_pdn.tcl) $(TOP_SETUP)
+	@echo "top-pdn"
+	@$(call run,$(TOP_DIR)/logs/3_pdn.log,env INPUT_DB=$(TOP_DIR)/2_floorplan.odb OUTPUT_DB=$@ \
+		$(OPENROAD) -no_init -exit $(TOP_FLOW)/3_pdn.tcl)
+
+# 4 PLACEMENT
+$(TOP_DIR)/4_place.odb: $(call stamp,$(TOP_DIR)/3_pdn.odb $(TOP_FLOW)/4_place.tcl $(TOP_SDC)) $(TOP_SETUP)
+	@echo "top-place"
+	@$(call run,$(TOP_DIR)/logs/4_place.log,env INPUT_DB=$(TOP_DIR)/3_pdn.odb OUTPUT_DB=$@ \
+		$(OPENROAD) -no_init -exit $(TOP_FLOW)/4_place.tcl)
+
+top-clean:
+	rm -rf $(TOP_DIR)/[0-9]_* $(TOP_DIR)/logs

@@ -1,0 +1,136 @@
+source flow/top/platform.tcl
+source flow/outline.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set partitions {}
+set memories {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "caf_part"} {
+    lappend partitions [$inst getName]
+  } elseif {$master eq $sram} {
+    lappend memories $inst
+  }
+}
+
+# H-TREE TRACKS
+# Straps stay out of the clock trunk slots on TopMetal1 and out of the H bar
+# on Metal5. Temporary obstructions steer the grid, and are removed after it.
+set partition_box [[$block findInst u_part0] getBBox]
+set spine_x0 [um [$partition_box xMax]]
+set spine_x1 [um [[[$block findInst u_part3] getBBox] xMin]]
+set tap_south [expr {[um [$partition_box yMin]] + [um [$partition_box getDY]] / 2.0}]
+set north_box [[$block findInst u_part1] getBBox]
+set tap_north [expr {[um [$north_box yMin]] + [um [$north_box getDY]] / 2.0}]
+set h_centre_y [expr {($tap_south + $tap_north) / 2.0}]
+set slot_top [expr {$tap_north + 20.0}]
+set clock_lanes [list \
+  TopMetal1 $spine_x0 0 $keepout_x0 $slot_top \
+  TopMetal1 $keepout_x1 0 $spine_x1 $slot_top \
+  Metal5 $spine_x0 [expr {$h_centre_y - 6.0}] $spine_x1 [expr {$h_centre_y + 6.0}]]
+set lanes {}
+foreach {layer x0 y0 x1 y1} $clock_lanes {
+  lappend lanes [odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+# TOP GRID
+# Metal1 rails on the rows of the north strip and the spine, joined to the
+# upright TopMetal1 straps, since Metal5 runs parallel to the rails. Metal5 and
+# TopMetal1 straps over the same region (the partitions and the keep-out block
+# both layers), and TopMetal2 over the whole die as the block's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid top -layer TopMetal2 -width 8.0 -spacing 6.0 -pitch 60.0 -offset 14.0
+add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
+
+# The Metal5 straps form a grid of their own: in one grid with the rails,
+# the generator takes the rails between two parallel straps for unconnected.
+define_pdn_grid -name top_metal5 -voltage_domains CORE
+add_pdn_stripe -grid top_metal5 -layer Metal5 -width 2.2 -spacing 4.0 -pitch 45.36 -offset 10.0
+add_pdn_stripe -grid top_metal5 -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid top_metal5 -layers {Metal5 TopMetal1}
+
+# PARTITIONS
+# Each block brings its grid up to TopMetal1 supply pins; TopMetal2 lands on them.
+define_pdn_grid -name partitions -macro -instances $partitions -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# FILTER MEMORY
+# The macro's VDD!, VDDARRAY! and VSS! pins run upright on Metal4. Metal5
+# straps cross them, and one VDD strap lies inside the VDDARRAY! band, whose
+# height is taken from the placed pin.
+set strap_width 2.0
+set strap_pitch 17.0
+set strap_spacing 5.5
+foreach inst $memories {
+  set inst_box [$inst getBBox]
+  set band [[$inst findITerm VDDARRAY!] getBBox]
+  set band_y0 [um [$band yMin]]
+  set band_y1 [um [$band yMax]]
+  set band_centre [expr {($band_y0 + $band_y1) / 2.0 - [um [$inst_box yMin]]}]
+  set steps [expr {floor(($band_centre - $strap_width / 2.0) / $strap_pitch)}]
+  set offset [expr {round(($band_centre - $strap_width / 2.0 - $steps * $strap_pitch) / 0.005) * 0.005}]
+  puts [format "%s VDDARRAY! band %.3f to %.3f um, Metal5 VDD strap at %.3f to %.3f" [$inst getName] \
+    $band_y0 $band_y1 [expr {[um [$inst_box yMin]] + $offset + $steps * $strap_pitch}] \
+    [expr {[um [$inst_box yMin]] + $offset + $steps * $strap_pitch + $strap_width}]]
+  define_pdn_grid -name memory_[$inst getId] -macro -instances [$inst getName] -halo {4 4 4 4} -grid_over_boundary
+  add_pdn_stripe -grid memory_[$inst getId] -layer Metal5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $offset
+  add_pdn_connect -grid memory_[$inst getId] -layers {Metal4 Metal5}
+  add_pdn_connect -grid memory_[$inst getId] -layers {Metal5 TopMetal1}
+}
+
+pdngen
+
+foreach lane $lanes {
+  odb::dbObstruction_destroy $lane
+}
+
+# CHECKS
+# Every supply pin on a net, and each net one connected grid.
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set shapes [dict create]
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      dict incr shapes [expr {[$wire isVia] ? "via" : [[$wire getTechLayer] getName]}]
+    }
+  }
+  puts "$net shapes: $shapes"
+}
+puts "supply pins without a net: [llength $loose] [lrange $loose 0 9]"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT_DB)
+if {[llength $loose]} {
+  error "[llength $loose] supply pins are not connected"
+}
