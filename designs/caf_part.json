@@ -68,16 +68,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=grid",
+      "+test=grid +seed=2",
       "+test=mask",
       "+test=ties",
       "+test=dwell",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=ahb_reset",
-      "+test=reset_sweep",
-      "+test=both_resets +seed=3",
-      "+test=first_cycle",
+      "+test=backpressure +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=ahb_reset +seed=5",
+      "+test=reset_sweep +seed=6",
+      "+test=both_resets +seed=7",
+      "+test=first_cycle +seed=8",
       "+test=registers"
     ],
     "instance": "dut.u_part0"
