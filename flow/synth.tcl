@@ -71,6 +71,34 @@ check -assert -mapped
 tee -o [file rootname $output].stat.txt stat -liberty $cell_lib {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 write_verilog -noattr -noexpr -nohex -nodec $output
 
+# A hardened block is instantiated without parameters, as in the RTL. The
+# elaborated black box carries its defaults and loop variables as parameters,
+# which the netlist reader would refuse, so they are dropped from the text.
+if {[llength $blackboxes] > 0} {
+  set channel [open $output]
+  set kept {}
+  set skipping 0
+  foreach line [split [read $channel] "\n"] {
+    if {!$skipping && [regexp {^(\s*)(\S+) #\($} $line -> indent module] && $module in $blackboxes} {
+      set skipping 1
+      continue
+    }
+    if {$skipping} {
+      if {[regexp {^\s*\) (\S+ \()$} $line -> rest]} {
+        lappend kept "$indent$module $rest"
+        set skipping 0
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  close $channel
+  set netlist [join $kept "\n"]
+  set channel [open $output w]
+  puts -nonewline $channel $netlist
+  close $channel
+}
+
 # Count without the buffers and tie cells, which placement redoes.
 set channel [open $cell_lib]
 set text [read $channel]
