@@ -38,3 +38,38 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 reason = "scan chains are stitched by the flow after global placement"
 stage = "layout"
+
+# PORT BUDGETS
+# The locked entries cover the functional interfaces. Clocks, resets, test
+# ports and shift mode are the project's own: resets and scan ports take 40% of
+# the core period outside (hresetn 40% of the AHB period), and in shift mode
+# every port keeps at least the functional budget of the core interfaces.
+[[timing.port]]
+name = ["clk", "hclk"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
