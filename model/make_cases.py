@@ -128,10 +128,12 @@ def cases():
     bulk = -3000
     other = white(rng, 700)
     tone = 900 * np.exp(2j * np.pi * 6.02 * np.arange(RAW_LOW, RAW_HIGH) / 16)
+    # Contiguous grid whose largest lag is exactly the limit, with the warm-up at its floor.
+    widest = model.MAX_LAG - (model.CLUSTERS - 1) * model.LANES - (model.LANES - 1)
     table.append({
         "name": "grid_max",
-        "search": model.Search(bulk_delay=bulk, mask=0xFFFF, lag_start=129, lag_stride=4, dwell=1, warmup=7,
-                               levels=2, requant=5),
+        "search": model.Search(bulk_delay=bulk, mask=0xFFFF, lag_start=widest, lag_stride=model.LANES, dwell=1,
+                               warmup=7, levels=2, requant=5),
         # Stray tusers before the start only move the frame phase.
         "setup_pair": 300, "first_gap": 203, "gaps": [581], "stray": [37, 118, 203],
         "correlated": [(white(rng, 400), 1.0, bulk + 16 * 192)],
@@ -239,13 +241,17 @@ def main():
             windows = [level["window"] for level in run["levels"]]
             assert any(window["centre"] != window["lag_start"] for window in windows[1:]), "no zoom clamp"
         if name == "grid_max":
+            assert search.largest_lag() == model.MAX_LAG, "grid_max largest lag not at the limit"
+            below = model.Search(**dict(vars(search), warmup=search.warmup - 1))
+            assert model.start_reason(below) == 3, "grid_max warm-up not at its floor"
             assert first_list[0][2] == 192, "grid_max peak not at lag 192"
         if name == "mask":
             assert all(entry[0] and entry[1] == 5 for entry in merged)
             wide = model.run_search(stream, model.Search(**dict(vars(search), mask=0xFFFF)), case["setup_pair"])
             assert wide["levels"][0]["merged"][0][1] == 2, "subband 2 does not lead without the mask"
         if name == "ties":
-            assert merged == [(True, 1, lag, 0) for lag in range(8)]
+            lowest = sorted(lag for _, _, lag in model.grid_lags(search))[:model.LIST_LENGTH]
+            assert merged == [(True, 1, lag, 0) for lag in lowest]
 
         folder = os.path.join(CASES, name)
         os.makedirs(folder, exist_ok=True)

@@ -137,19 +137,33 @@ check([model.deal(subband) for subband in (0, 5, 10, 15)] == [(0, 0), (1, 1), (2
 
 # NEXT WINDOW
 
+lanes = model.LANES
+half = lanes >> 1
 first = {"bulk_delay": 1000, "mask": 0xFFFF, "lag_start": 0, "lag_stride": 12, "level": 0}
-for lag, expected in [(171, (1000 + 16 * 37, 90, 6)), (100, (1000, 56, 6)), (20, (1000 - 16 * 24, 0, 6))]:
+# stride 12 halves to 6, span 90 + LANES - 1, limit 90, centre L - 42 - (LANES >> 1)
+for lag, expected in [(171, (1000 + 16 * (171 - 42 - half - 90), 90, 6)),
+                      (100, (1000, 100 - 42 - half, 6)),
+                      (20, (1000 + 16 * (20 - 42 - half), 0, 6))]:
     following = model.next_window(first, first, [(True, 3, lag, 9)] + [(True, 10, 0, 1)] * 7)
     got = (following["bulk_delay"], following["lag_start"], following["lag_stride"])
     check(got == expected, "next window after lag %d: %s, expected %s" % (lag, got, expected))
     check(following["mask"] == 0x0408 and following["level"] == 1, "next window mask or level")
+
+# Stride 6 drops to LANES, so the limit is 180 + LANES - 1 - (16 LANES - 1) and the centre clamps to it.
 second = {"bulk_delay": 1560, "mask": 0x0408, "lag_start": 90, "lag_stride": 6, "level": 1}
 following = model.next_window(second, first, [(True, 3, 183, 9)] + [model.INVALID] * 7)
+limit = 180 - 15 * lanes
+centre = 183 - 7 * lanes - half
+check(centre > limit, "second zoom does not reach its limit")
 check((following["lag_start"], following["lag_stride"], following["bulk_delay"], following["mask"])
-      == (120, 4, 1560 + 16 * 33, 0x0008), "second zoom clamp")
-contiguous = {"bulk_delay": -8388608, "mask": 1, "lag_start": 129, "lag_stride": 4, "level": 0}
+      == (limit, lanes, 1560 + 16 * (centre - limit), 0x0008), "second zoom clamp")
+
+# The contiguous grid whose largest lag is exactly 192 keeps its start.
+widest = model.MAX_LAG - 15 * lanes - (lanes - 1)
+contiguous = {"bulk_delay": -8388608, "mask": 1, "lag_start": widest, "lag_stride": lanes, "level": 0}
 following = model.next_window(contiguous, contiguous, [(True, 0, 192, 9)] + [model.INVALID] * 7)
-check((following["lag_start"], following["bulk_delay"]) == (129, -8388608 + 528), "contiguous grid clamp")
+check((following["lag_start"], following["lag_stride"], following["bulk_delay"])
+      == (widest, lanes, -8388608 + 16 * (192 - 7 * lanes - half - widest)), "contiguous grid clamp")
 
 
 # START CHECKS
@@ -160,14 +174,19 @@ def search(**fields):
     return model.Search(**base)
 
 
+# At stride 4 the largest lag is lag_start + 59 + LANES, so 133 - LANES is the last start that keeps it
+# within 192 and 34 - LANES the last one that a warm-up of 3 covers.
 for fields, options, reason in [({}, {}, 0),
-                                ({"lag_stride": 3}, {}, 1),
-                                ({"lag_stride": 3, "mask": 0}, {}, 1),
-                                ({"lag_start": 129, "warmup": 7}, {}, 0),
-                                ({"lag_start": 130, "warmup": 7}, {}, 2),
-                                ({"lag_start": 129, "warmup": 6}, {}, 3),
-                                ({"lag_start": 30, "warmup": 3}, {}, 0),
-                                ({"lag_start": 31, "warmup": 3}, {}, 3),
+                                ({"lag_stride": lanes - 1}, {}, 1),
+                                ({"lag_stride": lanes - 1, "mask": 0}, {}, 1),
+                                ({"lag_stride": lanes}, {}, 0),
+                                ({"lag_start": 133 - lanes, "warmup": 7}, {}, 0),
+                                ({"lag_start": 134 - lanes, "warmup": 7}, {}, 2),
+                                ({"lag_start": 133 - lanes, "warmup": 6}, {}, 3),
+                                ({"lag_start": 34 - lanes, "warmup": 3}, {}, 0),
+                                ({"lag_start": 35 - lanes, "warmup": 3}, {}, 3),
+                                ({"lag_start": widest, "lag_stride": lanes, "warmup": 7}, {}, 0),
+                                ({"lag_start": widest + 1, "lag_stride": lanes, "warmup": 7}, {}, 2),
                                 ({"mask": 0}, {}, 4),
                                 ({"dwell": 0}, {}, 5),
                                 ({"dwell": 1024}, {}, 0),

@@ -2,7 +2,7 @@
 package caf_pkg;
 
   // PARTITION SIZE
-  localparam int LANES = 4;                  // correlation lanes per partition
+  localparam int LANES = 3;                  // correlation lanes per partition
   localparam int CLUSTERS = 16;              // lag clusters per subband
   localparam int GRID_LAGS = CLUSTERS * LANES;
   localparam int MAX_LAG = 192;              // history depth left after one segment

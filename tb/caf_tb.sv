@@ -1078,7 +1078,8 @@ module caf_tb;
     refused_start(0, REG_GRID, {16'h0, 8'(LANES - 1), 8'd0}, REG_ID, 0, 1, "stride LANES-1");
     refused_start(0, REG_GRID, {16'h0, 8'(LANES), 8'(193 - 15 * LANES - (LANES - 1))}, REG_ID, 0, 2,
                   "largest lag 193");
-    refused_start(0, REG_GRID, {16'h0, 8'd12, 8'd10}, REG_ID, 0, 2, "largest lag 193 at stride 12");
+    refused_start(0, REG_GRID, {16'h0, 8'd12, 8'(194 - 15 * 12 - LANES)}, REG_ID, 0, 2,
+                  "largest lag 193 at stride 12");
     refused_start(0, REG_DWELL, {dwell[31:20], 4'(floor_segments - 1), dwell[15:0]}, REG_ID, 0, 3,
                   "warm-up one below the floor");
     refused_start(0, REG_MASK, 32'h0, REG_ID, 0, 4, "empty mask");
