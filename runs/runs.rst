@@ -1,0 +1,107 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner with 5%
+OCV derates and 0.225 ns setup uncertainty; before the clock tree it uses
+ideal clocks and placement parasitics, and hold is at the fast corner before
+any hold repair. Areas are placed cell area plus macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Note
+   * - S1
+     - caf_part
+     - 584cb29
+     - synthesis, LANES 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 290,577 cells only
+     - 20,105 cells
+   * - S2
+     - caf_part
+     - 584cb29, LANES 3 in a scratch copy
+     - synthesis, LANES 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 254,975 cells only
+     - 16,995 cells, so LANES is 3
+   * - S3
+     - caf_top
+     - eb95d7d
+     - synthesis, LANES 4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 397,547 cells only
+     - 24,220 cells of its own
+   * - P1
+     - caf_part
+     - 584cb29
+     - detailed placement
+     - +0.173
+     - 0
+     - -0.30
+     - not routed
+     - not routed
+     - 536,536
+     - 86.3% of an 873 x 726 um core: outline too small
+   * - P2
+     - caf_part
+     - 86e257c
+     - detailed placement
+     - +0.11
+     - 0
+     - -0.52
+     - not routed
+     - not routed
+     - 537,102
+     - 54% on 1,086 x 919 um, LANES 4
+   * - P3
+     - caf_part
+     - 38214e6
+     - detailed placement
+     - +0.39
+     - 0
+     - -0.06
+     - not routed
+     - not routed
+     - 494,567
+     - 50%, LANES 3
+   * - T1
+     - caf_top
+     - eb95d7d
+     - power grid, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pdngen ran 30 minutes in the top grid and was stopped
+
+Records
+-------
+
+.. toctree::
+
+   lanes_and_outline
+   top_grid
