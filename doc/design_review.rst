@@ -55,7 +55,8 @@ First review
      - high
      - Both resets are used without synchronizer stages in their own domain,
        with recovery and removal timed.
-     - ``first_cycle``, ``core_reset``, ``ahb_reset``
+     - ``first_cycle`` (a write and a tuser pair in the first cycle after
+       each reset), ``core_reset``, ``ahb_reset``
    * - R5
      - A reset of one domain alone replayed a start (four-phase handshake) or
        created one (toggle handshake).
@@ -70,7 +71,7 @@ First review
      - medium
      - A start copies the parameters into a holding register that changes
        only on an accepted start; the core reads only that register.
-     - ``back_to_back``
+     - ``first_cycle`` (a start followed back to back by a parameter write)
    * - R7
      - The power-cell clamp cannot be reached, since a cell stays below 2^31.
      - medium
