@@ -93,7 +93,10 @@ set tap_north [expr {$north_y + $part_height / 2.0}]
 set h_centre_y [expr {($tap_south + $tap_north) / 2.0}]
 set h_bar_half 6.0
 set keepout_y1 $keepout_side
-set spine_row_y0 [snap_up $keepout_y1 $core_y0 $row_height]
+# The spine's rows start a row above the keep-out. A rail closer to it lies
+# below the end of the TopMetal1 straps, which stop short of the keep-out's
+# obstruction, and the grid generator then never ends its channel repair.
+set spine_row_y0 [snap_up [expr {$keepout_y1 + $row_height}] $core_y0 $row_height]
 set strip_row_y0 [snap_up $strip_y0 $core_y0 $row_height]
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {

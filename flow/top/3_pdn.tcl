@@ -40,23 +40,35 @@ set spine_x1 [um [[[$block findInst u_part3] getBBox] xMin]]
 set tap_south [expr {[um [$partition_box yMin]] + [um [$partition_box getDY]] / 2.0}]
 set north_box [[$block findInst u_part1] getBBox]
 set tap_north [expr {[um [$north_box yMin]] + [um [$north_box getDY]] / 2.0}]
+set strip_y0 [um [$north_box yMax]]
 set h_centre_y [expr {($tap_south + $tap_north) / 2.0}]
 set slot_top [expr {$tap_north + 20.0}]
-set clock_lanes [list \
+set die_x1 [um [[$block getDieArea] xMax]]
+set temporary [list \
   TopMetal1 $spine_x0 0 $keepout_x0 $slot_top \
   TopMetal1 $keepout_x1 0 $spine_x1 $slot_top \
   Metal5 $spine_x0 [expr {$h_centre_y - 6.0}] $spine_x1 [expr {$h_centre_y + 6.0}]]
+
+# OUTSIDE THE T
+# The top's own straps and rails stay in the north strip and the spine. West
+# and east of the spine, below the strip, only TopMetal2 crosses the
+# partitions and the channels between them, because the blocks' TopMetal1
+# supply pins are joined from TopMetal2 alone.
+foreach {x0 x1} [list 0 $spine_x0 $spine_x1 $die_x1] {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    lappend temporary $layer $x0 0 $x1 $strip_y0
+  }
+}
 set lanes {}
-foreach {layer x0 y0 x1 y1} $clock_lanes {
+foreach {layer x0 y0 x1 y1} $temporary {
   lappend lanes [odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 
 # TOP GRID
 # Metal1 rails on the rows of the north strip and the spine, joined to the
-# upright TopMetal1 straps, since Metal5 runs parallel to the rails. Metal5 and
-# TopMetal1 straps over the same region (the partitions and the keep-out block
-# both layers), and TopMetal2 over the whole die as the block's supply pins.
+# upright TopMetal1 straps, since Metal5 runs parallel to the rails. TopMetal2
+# runs over the whole die and lands on the partitions' supply pins.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
@@ -127,10 +139,57 @@ foreach net {VDD VSS} {
   puts "$net shapes: $shapes"
 }
 puts "supply pins without a net: [llength $loose] [lrange $loose 0 9]"
+
+# Over the partitions the top has only TopMetal2 and its vias onto the blocks'
+# TopMetal1 pins; over the keep-out only TopMetal2.
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}]
+}
+set top_level [[$tech findLayer TopMetal2] getRoutingLevel]
+set keepout_box [lmap value [list $keepout_x0 0 $keepout_x1 $keepout_side] {expr {round($value * $dbu)}}]
+set crossings {}
+set landings [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        set level [[$via getBottomLayer] getRoutingLevel]
+      } else {
+        set level [[$wire getTechLayer] getRoutingLevel]
+      }
+      if {$level >= $top_level} continue
+      if {[overlaps $wire {*}$keepout_box]} {
+        lappend crossings "$net keep-out"
+      }
+      foreach name $partitions {
+        set part [[$block findInst $name] getBBox]
+        if {![overlaps $wire [$part xMin] [$part yMin] [$part xMax] [$part yMax]]} continue
+        if {[$wire isVia] && $level == $top_level - 1} {
+          dict incr landings "$name $net"
+        } else {
+          lappend crossings "$net $name"
+        }
+      }
+    }
+  }
+}
+puts "TopMetal2 landings on the partitions: $landings"
+puts "top shapes below TopMetal2 over the partitions or the keep-out: [llength $crossings] [lrange [lsort -unique $crossings] 0 9]"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 write_db $::env(OUTPUT_DB)
 if {[llength $loose]} {
   error "[llength $loose] supply pins are not connected"
+}
+if {[llength $crossings]} {
+  error "[llength $crossings] top supply shapes below TopMetal2 over the partitions or the keep-out"
+}
+foreach name $partitions {
+  foreach net {VDD VSS} {
+    if {![dict exists $landings "$name $net"]} {
+      error "$net does not reach $name"
+    }
+  }
 }
