@@ -16,7 +16,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # DRIVERS AND LOADS
-set clocked_inputs [get_ports {rst_n s_axis_* req_ready m_axis_tready hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in*}]
+set clocked_inputs [get_ports {rst_n s_axis_* req_ready m_axis_tready hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in* scan_en test_mode}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk hclk}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clocked_inputs
 set_load 0.020 [all_outputs]
@@ -59,6 +59,12 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] s
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# Scan enable and test mode reach both domains. They are held by case
+# analysis in either mode, and the delays time them once the flow frees them.
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$bus -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$bus -max [expr {0.4 * $hclk_period}] -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$bus -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[10]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[10]}]

@@ -47,10 +47,12 @@ $(TOP_DIR)/3_pdn.odb: $(call stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/3_pdn.
 		$(OPENROAD) -no_init -exit $(TOP_FLOW)/3_pdn.tcl)
 
 # 4 PLACEMENT
-$(TOP_DIR)/4_place.odb: $(call stamp,$(TOP_DIR)/3_pdn.odb $(TOP_FLOW)/4_place.tcl $(TOP_SDC)) $(TOP_SETUP)
+$(TOP_DIR)/4_place.odb: $(call stamp,$(TOP_DIR)/3_pdn.odb $(TOP_FLOW)/4_place.tcl flow/part/check.tcl $(TOP_SDC)) $(TOP_SETUP)
 	@echo "top-place"
-	@$(call run,$(TOP_DIR)/logs/4_place.log,env INPUT_DB=$(TOP_DIR)/3_pdn.odb OUTPUT_DB=$@ \
+	@$(call run,$(TOP_DIR)/logs/4_place.log,env INPUT_DB=$(TOP_DIR)/3_pdn.odb OUTPUT_DB=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit $(TOP_FLOW)/4_place.tcl)
+	@grep -E '^(PASS|FAIL|chain|T utilization|worst slack|tns)' $(TOP_DIR)/logs/4_place.log
+	@mkdir -p runs && cp $(TOP_DIR)/4_place.png runs/caf_top_4_place.png
 
 top-clean:
 	rm -rf $(TOP_DIR)/[0-9]_* $(TOP_DIR)/logs
