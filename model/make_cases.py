@@ -59,7 +59,7 @@ def schedule(case):
             restarts.append(start)
         lasts.append(start + length - 1)
         tuser = lasts[-1] + case["gaps"][level] if level + 1 < search.levels else None
-    return tusers, restarts, lasts, lasts[-1] + TAIL + 1
+    return tusers, restarts, lasts, lasts[-1] + case.get("tail", TAIL) + 1
 
 
 def build_stream(case, bulks):
@@ -186,6 +186,32 @@ def cases():
                        (narrowband(rng, 110, 2, -0.03, 80), 0.7, delay)],
         "noise": [(white(rng, 120), white(rng, 120))],
     })
+
+    # Only partition 0 searched, peaks on the first cluster, a long dwell, and the
+    # stream stops one pair after the last dwell pair.
+    rng = np.random.default_rng(1707)
+    bulk = 700
+    table.append({
+        "name": "part0",
+        "search": model.Search(bulk_delay=bulk, mask=0x1001, lag_start=0, lag_stride=model.LANES, dwell=17,
+                               warmup=2, levels=1, requant=5),
+        "setup_pair": 30, "first_gap": 210, "gaps": [], "tail": 1,
+        "correlated": [(narrowband(rng, 150, 0, 0.02, 96), 1.0, bulk + 16 * 1),
+                       (narrowband(rng, 150, 12, -0.02, 96), 0.9 * np.exp(0.4j), bulk)],
+        "noise": [(white(rng, 60), white(rng, 60))],
+    })
+
+    # Only subband 2 searched, with correlation sums near full scale.
+    rng = np.random.default_rng(1808)
+    bulk = -450
+    table.append({
+        "name": "strong",
+        "search": model.Search(bulk_delay=bulk, mask=0x0004, lag_start=0, lag_stride=model.LANES, dwell=1,
+                               warmup=2, levels=1, requant=2),
+        "setup_pair": 30, "first_gap": 210, "gaps": [],
+        "correlated": [(narrowband(rng, 600, 2, 0.0, 96), 1.0, bulk + 16 * 9 + 2)],
+        "noise": [(white(rng, 20), white(rng, 20))],
+    })
     return table
 
 
@@ -249,6 +275,13 @@ def main():
             assert all(entry[0] and entry[1] == 5 for entry in merged)
             wide = model.run_search(stream, model.Search(**dict(vars(search), mask=0xFFFF)), case["setup_pair"])
             assert wide["levels"][0]["merged"][0][1] == 2, "subband 2 does not lead without the mask"
+        if name == "part0":
+            assert all(entry[0] and entry[1] in (0, 12) for entry in merged), "part0 list leaves partition 0"
+            assert any(entry[1] == 0 and entry[2] < model.LANES for entry in merged), "no first-cluster cell of subband 0"
+            assert (True, 12, 0) in [entry[:3] for entry in merged], "subband 12 lag 0 not listed"
+        if name == "strong":
+            assert all(entry[0] and entry[1] == 2 for entry in merged), "strong list leaves subband 2"
+            assert merged[0][3] >= 1 << 19, "strong peak below 2^19"
         if name == "ties":
             lowest = sorted(lag for _, _, lag in model.grid_lags(search))[:model.LIST_LENGTH]
             assert merged == [(True, 1, lag, 0) for lag in lowest]

@@ -1010,6 +1010,18 @@ module caf_tb;
     check_completion(0);
   endtask
 
+  // several cases one after the other from a single bring-up
+  task automatic test_case_sequence(input string names [$]);
+    int s;
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    foreach (names[i]) begin
+      load_case(i % SLOTS, names[i]);
+      run_case(i % SLOTS, 1'b0, s);
+      check_completion(i % SLOTS);
+    end
+  endtask
+
   task automatic refused_start(input int slot, input logic [11:0] addr1, input logic [31:0] data1,
                                input logic [11:0] addr2, input logic [31:0] data2, input int reason,
                                input string what);
@@ -1629,7 +1641,10 @@ module caf_tb;
     case (test_name)
       "workload":     test_workload();
       "grid":         test_grid();
-      "mask":         test_single_case("mask");
+      "mask": begin
+        if (case_choice == "") test_case_sequence('{"mask", "part0", "strong"});
+        else test_single_case("mask");
+      end
       "ties":         test_single_case("ties");
       "dwell":        test_single_case("dwell3");
       "backpressure": test_backpressure();
