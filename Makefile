@@ -35,12 +35,13 @@ ci-function:
 
 ci-flow: part-place part-check
 
-ci-early: part-place top-synth
+ci-early: part-place top-place
 	signoff run signoff/caf_part.toml --early $(BUILD)/caf_part/4_place.odb
-	signoff run signoff/caf_top.toml --early $(BUILD)/caf_top/1_synth.v
+	signoff run signoff/caf_top.toml --early $(BUILD)/caf_top/4_place.odb
 
-ci-floorplan: part-place
+ci-floorplan: part-place top-place
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/4_place.odb openroad -exit -no_init flow/check_floorplan.tcl
+	LEVEL=caf_top ODB=$(BUILD)/caf_top/4_place.odb openroad -exit -no_init flow/check_floorplan.tcl
 
 ci-reset:
 	bash tests/reset_x/run.sh

@@ -378,8 +378,11 @@ if {$level eq "caf_part"} {
     lassign [bounds $inst] x0 y0 x1 y1
     dict set part $name [list $x0 $y0 $x1 $y1]
     check [expr {[$inst getOrient] eq $orient}] "$name orientation [$inst getOrient], plan $orient"
+    # The whole block lies on its side of the spine, and its centre in its
+    # quadrant, since the north strip pushes the northern pair up.
+    set centre_y [expr {($y0 + $y1) / 2.0}]
     set in_quadrant [expr {($horizontal eq "west" ? $x1 <= $die_x0 + $width / 2.0 : $x0 >= $die_x0 + $width / 2.0) && \
-                           ($vertical eq "south" ? $y1 <= $die_y0 + $height / 2.0 : $y0 >= $die_y0 + $height / 2.0)}]
+                           ($vertical eq "south" ? $centre_y < $die_y0 + $height / 2.0 : $centre_y > $die_y0 + $height / 2.0)}]
     check $in_quadrant "$name in the $vertical-$horizontal quadrant"
   }
   if {[dict size $part] == 4} {
