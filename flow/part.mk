@@ -73,3 +73,12 @@ part-check: $(PART_CHECK_ODB)
 
 part-clean:
 	rm -rf $(PART_DIR)
+
+# CLOCK TREE
+.PHONY: part-cts part-groute part-route
+part-cts: $(PART_DIR)/5_cts.odb
+$(PART_DIR)/5_cts.odb: $(call stamp,$(PART_DIR)/4_place.odb $(PART_FLOW)/cts.tcl $(PART_FLOW)/check.tcl) $(PART_SETUP)
+	@echo "part-cts"
+	@$(call run,$(PART_DIR)/logs/5_cts.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/cts.tcl)
+	@grep -E '^(tree|final|after|hold buffers|tree and)' $(PART_DIR)/logs/5_cts.log
+
