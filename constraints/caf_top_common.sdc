@@ -59,12 +59,11 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] s
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_output_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-# Scan enable and test mode reach both domains. They are held by case
-# analysis in either mode, and the delays time them once the flow frees them.
+# Scan enable and test mode are held by case analysis in either mode. The
+# delays time them once the flow frees them, against clk only: the crossing
+# bound of 7.5 ns to clk cannot hold an hclk delay of 8 ns.
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max [expr {0.4 * $clk_period}] [get_ports {scan_en test_mode}]
-set_input_delay {*}$bus -min 0.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$bus -max [expr {0.4 * $hclk_period}] -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$bus -max [expr {0.4 * $hclk_period}] [get_ports {scan_in[10]}]
 set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[10]}]
@@ -78,3 +77,9 @@ set_max_delay $hclk_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Each reset port enters the other domain's reset synchronizer. Its bound adds
+# the port's external delay to the destination period, since the crossing
+# bound alone cannot cover an external delay of 40% of the source period.
+set_max_delay [expr {$clk_period + 0.4 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+set_max_delay [expr {$hclk_period + 0.4 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]
