@@ -814,6 +814,38 @@ module caf_tb;
     rst_n = 1'b1;
   endtask
 
+  // An rst_n pulse of about the minimum length with pairs of the case on the
+  // stream, one with tuser at a random cycle and one in the last cycle before the
+  // release. The stream then stays idle for at least 4 cycles, so that a pair
+  // kept from the reset would still be 5 cycles ahead of the next one.
+  task automatic pulse_rst_n_with_pairs(input int slot);
+    int length;
+    int tuser_cycle;
+    int pair;
+    length = int'($ceil(RST_N_MIN / clk_period)) + int'($urandom_range(3));
+    tuser_cycle = int'($urandom_range(length - 7));
+    @(posedge clk);
+    #(CLK_DRIVE);
+    rst_n = 1'b0;
+    abandon_searches();
+    for (int i = 0; i < length; i++) begin
+      if (i == tuser_cycle || i == length - 1) begin
+        pair = int'($urandom_range(case_pairs[slot] - 1));
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = stream_mem[slot][pair][47:0];
+        s_axis_tuser = (i == tuser_cycle) | 1'($urandom);
+      end else begin
+        drop_pair();
+      end
+      @(posedge clk);
+      #(CLK_DRIVE);
+    end
+    rst_n = 1'b1;
+    drop_pair();
+    repeat (3) @(posedge clk);
+    #(CLK_DRIVE);
+  endtask
+
   task automatic pulse_hresetn(input real length);
     real start;
     start = $realtime;
@@ -1178,6 +1210,15 @@ module caf_tb;
     expect_no_request(300, "after the refused start");
     reg_write(REG_STATUS, STATUS_REFUSED);
     reg_expect(REG_STATUS, 32'h0, STATUS_FLAGS, "STATUS after clearing refused");
+
+    // pairs presented while rst_n is low are not taken, so the case runs as from reset
+    random_delay(20.0);
+    pulse_rst_n_with_pairs(0);
+    wait_crossing_clear();
+    fresh = expect_search(0, 1'b1);
+    play_stream(0, fresh, 0, case_pairs[0] - 1, 1'b0, 1'b1, 1'b0);
+    wait_search_done(fresh);
+    check_completion(0);
   endtask
 
   task automatic test_ahb_reset();
