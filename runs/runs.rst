@@ -97,6 +97,50 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - pdngen ran 30 minutes in the top grid and was stopped
+   * - T2
+     - caf_top
+     - eea1f3a
+     - detailed placement
+     - -3.380
+     - -113.9
+     - -0.66
+     - not routed
+     - not routed
+     - 525,106 cells
+     - 56.9% of the T's rows; filter multiplier misses
+   * - T3
+     - caf_top
+     - eea1f3a, scratch session
+     - setup repair on T2
+     - -2.958
+     - -66.3
+     - 
+     - not routed
+     - not routed
+     - 
+     - repair_timing alone does not close the multiplier
+   * - C1
+     - caf_part
+     - a368de8
+     - clock tree, setup and hold repair
+     - +0.087
+     - 0
+     - +0.020
+     - not routed
+     - not routed
+     - 
+     - hold buffers 2.1% of cell area, register spread 0.39 ns
+   * - G1
+     - caf_part
+     - a368de8 with an uncommitted route stage
+     - global route, stopped
+     - -2.434
+     - -255
+     - -0.137
+     - 470 edges
+     - not routed
+     - 
+     - overflow packed in the north-east corner under the link pins
 
 Records
 -------
@@ -105,3 +149,5 @@ Records
 
    lanes_and_outline
    top_grid
+   top_placement
+   part_clock_and_route
