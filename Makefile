@@ -30,8 +30,8 @@ ci-model:
 	diff -r tests/cases $(BUILD)/cases_check
 
 ci-function:
-	signoff run signoff/caf_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_part_function
-	signoff run signoff/caf_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/caf_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_function
+	signoff run signoff/caf_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-flow: part-place part-check
 

@@ -21,6 +21,14 @@ export CELL_LIB_FAST := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
 sram_lef = $(foreach m,$(1),$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
 sram_lib = $(foreach m,$(1),$(SRAM_DIR)/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(2).lib)
+sram_gds = $(foreach m,$(1),$(SRAM_DIR)/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds)
+CELL_GDS := $(CELL_DIR)/gds/sg13g2_stdcell.gds
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT
+
+# GDS: $(call stream,DEF,TOP,LEFS,GDS FILES,OUTPUT)
+stream = klayout -b -r flow/gds.py -rd pdk_root=$(PDK_ROOT) -rd def_file=$(1) -rd top=$(2) \
+	-rd lefs="$(3)" -rd gds_files="$(4)" -rd out=$(5)
 
 # CONTENT STAMPS
 # A stage depends on stamps of its inputs instead of the inputs themselves.

@@ -53,7 +53,8 @@ $(PART_DIR)/4_place.odb: $(call stamp,$(PART_DIR)/3_pdn.odb $(PART_FLOW)/place.t
 # The top can start before placement: make part-abstract PART_ABSTRACT_FROM=3_pdn
 PART_ABSTRACT_FROM ?= 4_place
 export PART_ABSTRACT_FROM
-$(PART_DIR)/views/caf_part.lef: $(call stamp,$(PART_DIR)/$(PART_ABSTRACT_FROM).odb $(PART_FLOW)/abstract.tcl) \
+PART_VIEW_FILES := $(addprefix $(PART_DIR)/views/,caf_part.lef caf_part_fast.lib caf_part_typ.lib caf_part_slow.lib)
+$(PART_VIEW_FILES) &: $(call stamp,$(PART_DIR)/$(PART_ABSTRACT_FROM).odb $(PART_FLOW)/abstract.tcl) \
 		$(call value_stamp,part_abstract_from,$(PART_ABSTRACT_FROM)) $(PART_SETUP)
 	@echo "part-abstract from $(PART_ABSTRACT_FROM)"
 	@$(call run,$(PART_DIR)/logs/5_abstract_fast.log,env CORNER=fast $(OPENROAD) -no_init -exit $(PART_FLOW)/abstract.tcl)
@@ -82,3 +83,33 @@ $(PART_DIR)/5_cts.odb: $(call stamp,$(PART_DIR)/4_place.odb $(PART_FLOW)/cts.tcl
 	@$(call run,$(PART_DIR)/logs/5_cts.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/cts.tcl)
 	@grep -E '^(tree|final|after|hold buffers|tree and)' $(PART_DIR)/logs/5_cts.log
 
+# ROUTING
+# Detailed routing starts only from a global route without overflow, and
+# always runs on exactly four threads.
+part-groute: $(PART_DIR)/6_groute.odb
+part-route: $(PART_DIR)/6_route.odb
+$(PART_DIR)/6_groute.odb: $(call stamp,$(PART_DIR)/5_cts.odb $(PART_FLOW)/route.tcl $(PART_FLOW)/check.tcl) $(PART_SETUP)
+	@echo "part-groute"
+	@$(call run,$(PART_DIR)/logs/6_groute.log,env ROUTE_STEP=global $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
+	@grep -E '^(global route|after antenna|port diodes)|GRT-0012|ANT-0002' $(PART_DIR)/logs/6_groute.log
+
+$(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl) $(PART_SETUP)
+	@echo "part-route"
+	@$(call run,$(PART_DIR)/logs/6_route.log,env ROUTE_STEP=detail THREADS=4 $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
+	@grep -E '^(detailed route)' $(PART_DIR)/logs/6_route.log
+
+# FINAL DATABASE, PARASITICS AND NETLIST
+.PHONY: part-final part-gds
+part-final: $(PART_DIR)/6_final.odb
+part-gds: $(PART_DIR)/6_final.gds
+$(PART_DIR)/6_final.odb: $(call stamp,$(PART_DIR)/6_route.odb $(PART_FLOW)/final.tcl) $(PART_SETUP)
+	@echo "part-final"
+	@$(call run,$(PART_DIR)/logs/6_final.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/final.tcl)
+	@grep -E '^final' $(PART_DIR)/logs/6_final.log
+
+# GDS
+$(PART_DIR)/6_final.gds: $(call stamp,$(PART_DIR)/6_final.odb flow/gds.py)
+	@echo "part-gds"
+	@$(call run,$(PART_DIR)/logs/6_gds.log,$(call stream,$(PART_DIR)/6_final.def,caf_part,\
+		$(TECH_LEF) $(CELL_LEF) $(PART_MACRO_LEFS),$(CELL_GDS) $(call sram_gds,$(PART_MACROS)),$@))
+	@tail -1 $(PART_DIR)/logs/6_gds.log

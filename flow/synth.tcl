@@ -33,6 +33,12 @@ foreach module $blackboxes {
   blackbox $module
 }
 
+# KEPT REGISTERS
+# A register marked keep in the RTL is a deliberate copy: mark its flops too,
+# or the merge of equal cells folds the copies back into one.
+yosys proc
+setattr -set keep 1 a:keep %ci1 t:*dff* %i
+
 # GENERIC SYNTHESIS
 synth -flatten -top $top -run :fine -extra-map +/choices/kogge-stone.v
 synth -top $top -run fine:check

@@ -103,7 +103,7 @@ module top_filter (
   // Tap 0 in stage 3, taps 1 to 3 in stages 4 to 6.
   logic [47:0]        operand;
   logic [1:0]         tap;
-  logic signed [15:0] coefficient;
+  logic signed [15:0] coefficient_next;
 
   always_comb begin
     if (stage[3]) begin
@@ -123,25 +123,39 @@ module top_filter (
     end else begin
       operand <= tap_data;
     end
-    // Taps run against time inside each 16-pair block, so branch p takes
-    // prototype tap 16 t + 15 - p.
-    coefficient <= caf_coef_pkg::prototype_tap({tap, ~branch});
   end
 
+  // Taps run against time inside each 16-pair block, so branch p takes
+  // prototype tap 16 t + 15 - p.
+  assign coefficient_next = caf_coef_pkg::prototype_tap({tap, ~branch});
+
   // MULTIPLY-ACCUMULATE
-  // One lane per component. Each 12x16 product is formed as two 6x16 halves
-  // and summed in the next cycle, because a full multiplier leaves no margin
-  // at the slow corner. The rounding constant 2^14 enters with tap 0.
-  logic signed [21:0]             product_low [4];
-  logic signed [21:0]             product_high [4];
+  // One lane per component. Each 12x16 product is formed as three 4x16
+  // partial products and summed in the next cycle, because a full multiplier
+  // leaves no margin at the slow corner. The rounding constant 2^14 enters
+  // with tap 0.
+  logic signed [20:0]             product_0 [4];
+  logic signed [20:0]             product_1 [4];
+  logic signed [19:0]             product_2 [4];
   logic signed [PRODUCT_BITS-1:0] product [4];
   logic signed [PRODUCT_BITS-1:0] accumulator [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    // Each lane has its own copy of the coefficient, so that one register
+    // drives only one lane's partial products. Synthesis keeps the copies.
+    (* keep *) logic signed [15:0] coefficient;
+
     always_ff @(posedge clk) begin
-      product_low[lane] <= $signed({1'b0, operand[12*lane +: 6]}) * coefficient;
-      product_high[lane] <= $signed(operand[12*lane+6 +: 6]) * coefficient;
-      product[lane] <= (PRODUCT_BITS'(product_high[lane]) <<< 6) + PRODUCT_BITS'(product_low[lane]);
+      coefficient <= coefficient_next;
+    end
+
+    always_ff @(posedge clk) begin
+      product_0[lane] <= $signed({1'b0, operand[12*lane +: 4]}) * coefficient;
+      product_1[lane] <= $signed({1'b0, operand[12*lane+4 +: 4]}) * coefficient;
+      product_2[lane] <= $signed(operand[12*lane+8 +: 4]) * coefficient;
+      product[lane] <= (PRODUCT_BITS'(product_2[lane]) <<< 8)
+                     + (PRODUCT_BITS'(product_1[lane]) <<< 4)
+                     + PRODUCT_BITS'(product_0[lane]);
       if (stage[5]) begin
         accumulator[lane] <= product[lane] + PRODUCT_BITS'(16384);
       end else if (stage[6] | stage[7] | stage[8]) begin

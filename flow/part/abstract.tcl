@@ -13,7 +13,12 @@ read_libraries [list $corner]
 set timing_view 1
 read_flow_constraints
 set_parasitics
-if {$source ne "2_floorplan"} {
+if {$source ni {2_floorplan 3_pdn 4_place}} {
+  set_propagated_clock [all_clocks]
+}
+if {$source eq "6_final"} {
+  read_spef $part_dir/6_final.spef
+} elseif {$source ne "2_floorplan"} {
   estimate_parasitics -placement
 }
 

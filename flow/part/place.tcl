@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 
 # GLOBAL PLACEMENT
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.94}]
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
 global_placement -timing_driven -routability_driven -density $density
 
 # SCAN CHAINS

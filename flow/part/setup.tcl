@@ -53,6 +53,7 @@ proc read_flow_constraints {} {
   read_sdc constraints/caf_part_func.sdc
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 }
 
 proc write_stage {name} {

@@ -20,9 +20,12 @@ if {[info commands ::sta::sta_warn_counted] eq ""} {
 read_db $::env(INPUT_DB)
 read_libraries
 # Scan enable and test mode are left free, so shift paths are timed too.
+# They change only between shift and capture, where the test protocol
+# allows them one shift period to settle.
 read_sdc constraints/caf_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -142,6 +145,7 @@ run_checks {check_constraints check_macros}
 
 # REPAIR AND LEGALIZATION
 repair_design
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 optimize_mirroring
 global_connect

@@ -1,0 +1,149 @@
+source flow/part/setup.tcl
+source flow/part/check.tcl
+set step $::env(ROUTE_STEP)
+set source [dict get {global 5_cts detail 6_groute} $step]
+read_db $part_dir/$source.odb
+read_libraries {slow fast}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set_dont_use $dont_use
+
+# PARASITICS
+# Per-layer RC for estimates from the global route.
+set_parasitics
+set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+foreach via {Via1 Via2 Via3 Via4} {
+  set_layer_rc -via $via -resistance 2.0E-3
+}
+set_layer_rc -via TopVia1 -resistance 0.4E-3
+
+# LAYERS
+# Metal2 and Metal3 are kept lighter, because a crowded Metal2 slows
+# detailed routing most. Metal4 and Metal5 keep their full capacity: with
+# 0.15 on them the merge logic in the north-east corner overflowed 470
+# edges, and without it none.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+
+proc slack_ns {corner kind side} {
+  set scene [sta::find_scene $corner]
+  if {$kind eq "worst"} {
+    return [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+  }
+  return [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+}
+
+proc report_slack {title} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $title $corner \
+      [slack_ns $corner worst max] [slack_ns $corner total max] [slack_ns $corner worst min] [slack_ns $corner total min]]
+  }
+}
+
+# The router writes the congestion report only where edges overflow.
+proc overflowed {report} {
+  return [expr {[file exists $report] && [file size $report] > 0}]
+}
+
+if {$step eq "global"} {
+  # PORT DIODES
+  # The abstract carries no antenna values, so the top's wires to the pins
+  # are unseen here. A diode beside each input pin protects the gates that
+  # the pin feeds.
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set core [$block getCoreArea]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set diode [odb::dbInst_create $block $diode_master "port_diode_[incr diodes]"]
+    [$diode findITerm A] connect $net
+    lassign [$bterm getFirstPinLocation] ok pin_x pin_y
+    $diode setLocation [expr {[$core xMax] - [$diode_master getWidth]}] $pin_y
+    $diode setPlacementStatus PLACED
+  }
+  puts "port diodes: $diodes"
+  detailed_placement
+  global_connect
+
+  # GLOBAL ROUTE
+  # Congestion stops no run here, so the picture and the overflow can be read.
+  set congestion $part_dir/6_groute_congestion.rpt
+  file delete $congestion
+  global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_slack "global route"
+
+  # REPAIR
+  # Wire loads from the route break slews on the merge logic's select nets,
+  # so repair_design runs ahead of timing repair. The route follows
+  # incrementally.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+
+  # ANTENNAS
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_antennas
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack "after antenna repair"
+
+  # FILL
+  # Fill only, without decap cells, placed ahead of detailed routing.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  run_checks {{check_macros 1} check_supplies}
+
+  # REPORTS
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded -digits 3
+    report_checks -path_delay min -corner $corner -group_path_count 3 -digits 3
+  }
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  # A route that overflows is kept under another name, so detailed routing
+  # never starts from it.
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -resolution 1.0 $part_dir/6_groute_congestion.png
+  if {[overflowed $congestion]} {
+    write_stage 6_groute_overflow
+    error "global route overflows, see $congestion"
+  }
+  write_stage 6_groute
+}
+
+if {$step eq "detail"} {
+  # DETAILED ROUTE
+  detailed_route -output_drc $part_dir/6_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "detailed route: $violations violations"
+  check_antennas
+  global_connect
+  run_checks {check_supplies}
+
+  # REPORTS
+  estimate_parasitics -global_routing
+  report_slack "detailed route"
+  report_design_area
+  write_stage 6_route
+  save_image -resolution 1.0 $part_dir/6_route.png
+  if {$violations > 0} {
+    error "$violations routing violations"
+  }
+}
