@@ -9,10 +9,13 @@ THREADS ?= 4
 all: top-place
 
 help:
-	@echo "targets: part-synth part-floorplan part-place top-synth top-floorplan top-place"
+	@echo "stages:  part-synth part-floorplan part-pdn part-place part-cts part-groute part-route part-final part-gds part-abstract"
+	@echo "         top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds"
+	@echo "checks:  ci signoff"
 
 include flow/part.mk
 include flow/top.mk
+include flow/reports.mk
 
 # CONTINUOUS INTEGRATION
 # Model self-test and case files, sign-off of the sources and bench at both
@@ -45,3 +48,33 @@ ci-floorplan: part-place top-place
 
 ci-reset:
 	bash tests/reset_x/run.sh
+
+# SIGN-OFF
+# Both levels to GDS, the partition's views from its final database, then
+# signoff at each level and the project's own checks. Every step runs; the
+# target fails at the end if any of them failed.
+SIGNOFF_FAILS := $(BUILD)/signoff_fails.txt
+
+.PHONY: signoff signoff-build signoff-part signoff-top signoff-own
+signoff:
+	@rm -f $(SIGNOFF_FAILS)
+	$(MAKE) signoff-build || echo "build" >> $(SIGNOFF_FAILS)
+	$(MAKE) signoff-part || echo "signoff caf_part" >> $(SIGNOFF_FAILS)
+	$(MAKE) signoff-top || echo "signoff caf_top" >> $(SIGNOFF_FAILS)
+	$(MAKE) -k signoff-own || echo "own checks" >> $(SIGNOFF_FAILS)
+	@if [ -s $(SIGNOFF_FAILS) ]; then echo "failed:"; cat $(SIGNOFF_FAILS); exit 1; fi
+
+signoff-build:
+	$(MAKE) part-gds
+	$(MAKE) part-views PART_ABSTRACT_FROM=6_final
+	$(MAKE) top-views PART_ABSTRACT_FROM=6_final
+
+signoff-part:
+	signoff run signoff/caf_part.toml --out $(SIGNOFF_OUT)/caf_part
+
+signoff-top:
+	signoff run signoff/caf_top.toml --out $(SIGNOFF_OUT)/caf_top
+
+signoff-own: ci-reset scan-flush level-reports flat-timing
+	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
+	LEVEL=caf_top ODB=$(BUILD)/caf_top/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl

@@ -23,20 +23,29 @@ top_index = layout.cell(top).cell_index()
 
 # Cells from the LEFs are outlines only: empty them, keep the vias, and read
 # the real layouts over them.
+outlines = []
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        outlines.append(cell.name)
+# A cell met again in a later file (a partition's copy of a standard cell)
+# keeps its first layout instead of doubling its shapes.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for name in gds_files.split():
-    layout.read(name)
+    layout.read(name, merge)
 
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top))
 
 errors = 0
-for cell in result.each_cell():
-    if cell.is_empty():
-        print(f"ERROR: cell {cell.name} has no layout")
+# Some of the kit's SRAM leaf cells are empty by design, so only cells that
+# came as LEF outlines must have found a layout.
+for name in outlines:
+    cell = result.cell(name)
+    if cell is not None and cell.is_empty():
+        print(f"ERROR: cell {name} has no layout")
         errors += 1
 for cell in result.top_cells():
     if cell.name != top:

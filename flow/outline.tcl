@@ -1,12 +1,11 @@
 # OUTLINE
-# Estimate until RTL freeze fixes the die at 52% utilization of the top core.
-# First synthesis, at four lanes, gave 290,600 um2 of cells per partition and
-# about 390,000 um2 at the top; scan, repair and the tree add about a quarter,
-# so the placed cells come to about 2.09 mm2. Three lanes take the partition
-# to 255,000 um2, which leaves this estimate on the safe side until freeze. With 733,674 um2 of SRAM that asks for a core
-# of 5.43 mm2, a 4:3 die of about 2,690 x 2,018 um.
-set die_width 2690.4
-set die_height 2017.8
+# Fixed at RTL freeze so that the placed cells of both levels and the 13 SRAMs
+# fill 52% of the top core. The placed partition holds 324,400 um2 of cells and
+# the top 522,100 um2, 1.82 mm2 in all with scan, ties and placement repair.
+# With 733,674 um2 of SRAM that asks for a core of 4.91 mm2, a 4:3 die of
+# 2,577.6 x 1,933.2 um.
+set die_width 2577.6
+set die_height 1933.2
 
 # KEEP-OUT
 # Square of one sixth of the die width, centred on the south edge.

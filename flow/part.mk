@@ -50,8 +50,9 @@ $(PART_DIR)/4_place.odb: $(call stamp,$(PART_DIR)/3_pdn.odb $(PART_FLOW)/place.t
 	@$(call run,$(PART_DIR)/logs/4_place.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/place.tcl)
 
 # 5 ABSTRACT
-# The top can start before placement: make part-abstract PART_ABSTRACT_FROM=3_pdn
-PART_ABSTRACT_FROM ?= 4_place
+# The top starts from the views of the partition after its clock tree, and
+# sign-off takes them from the final database (PART_ABSTRACT_FROM=6_final).
+PART_ABSTRACT_FROM ?= 5_cts
 export PART_ABSTRACT_FROM
 PART_VIEW_FILES := $(addprefix $(PART_DIR)/views/,caf_part.lef caf_part_fast.lib caf_part_typ.lib caf_part_slow.lib)
 $(PART_VIEW_FILES) &: $(call stamp,$(PART_DIR)/$(PART_ABSTRACT_FROM).odb $(PART_FLOW)/abstract.tcl) \
@@ -96,7 +97,7 @@ $(PART_DIR)/6_groute.odb: $(call stamp,$(PART_DIR)/5_cts.odb $(PART_FLOW)/route.
 $(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl) $(PART_SETUP)
 	@echo "part-route"
 	@$(call run,$(PART_DIR)/logs/6_route.log,env ROUTE_STEP=detail THREADS=4 $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
-	@grep -E '^(detailed route)' $(PART_DIR)/logs/6_route.log
+	@grep -E '^(detailed route|routed|timing eco)' $(PART_DIR)/logs/6_route.log
 
 # FINAL DATABASE, PARASITICS AND NETLIST
 .PHONY: part-final part-gds
@@ -113,3 +114,14 @@ $(PART_DIR)/6_final.gds: $(call stamp,$(PART_DIR)/6_final.odb flow/gds.py)
 	@$(call run,$(PART_DIR)/logs/6_gds.log,$(call stream,$(PART_DIR)/6_final.def,caf_part,\
 		$(TECH_LEF) $(CELL_LEF) $(PART_MACRO_LEFS),$(CELL_GDS) $(call sram_gds,$(PART_MACROS)),$@))
 	@tail -1 $(PART_DIR)/logs/6_gds.log
+
+# HAND-OFF VIEWS
+# LEF and one Liberty a corner from the final database (make part-views
+# PART_ABSTRACT_FROM=6_final), with the netlist, parasitics and constraints.
+.PHONY: part-views
+part-views: $(PART_VIEW_FILES) $(PART_DIR)/6_final.gds
+	cp $(PART_DIR)/6_final.v $(PART_DIR)/views/caf_part.v
+	cp $(PART_DIR)/6_final_slow.spef $(PART_DIR)/views/caf_part_slow.spef
+	cp $(PART_DIR)/6_final_fast.spef $(PART_DIR)/views/caf_part_fast.spef
+	cp $(PART_DIR)/6_final.gds $(PART_DIR)/views/caf_part.gds
+	cp $(PART_SDC) $(PART_DIR)/views/

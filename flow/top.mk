@@ -56,3 +56,59 @@ $(TOP_DIR)/4_place.odb: $(call stamp,$(TOP_DIR)/3_pdn.odb $(TOP_FLOW)/4_place.tc
 
 top-clean:
 	rm -rf $(TOP_DIR)/[0-9]_* $(TOP_DIR)/logs
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow.
+.PHONY: top-groute top-route top-final top-gds
+top-groute: $(TOP_DIR)/6_groute.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/6_groute.odb: $(call stamp,$(TOP_DIR)/5_cts.odb $(TOP_FLOW)/6_route.tcl $(TOP_SDC)) $(TOP_SETUP)
+	@echo "top-groute"
+	@$(call run,$(TOP_DIR)/logs/6_groute.log,env ROUTE_STEP=global INPUT_DB=$(TOP_DIR)/5_cts.odb OUTPUT_DB=$@ \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
+	@grep -E '^(global route|after|partition edge)|GRT-0012|ANT-0002' $(TOP_DIR)/logs/6_groute.log
+
+$(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl) $(TOP_SETUP)
+	@echo "top-route"
+	@$(call run,$(TOP_DIR)/logs/6_route.log,env ROUTE_STEP=detail INPUT_DB=$(TOP_DIR)/6_groute.odb OUTPUT_DB=$@ \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
+	@grep -E '^(detailed route|routed|timing eco)' $(TOP_DIR)/logs/6_route.log
+
+# FINAL DATABASE, PARASITICS, NETLIST AND GDS
+$(TOP_DIR)/6_final.odb: $(call stamp,$(TOP_DIR)/6_route.odb $(TOP_FLOW)/6_final.tcl) $(TOP_SETUP)
+	@echo "top-final"
+	@$(call run,$(TOP_DIR)/logs/6_final.log,env INPUT_DB=$(TOP_DIR)/6_route.odb OUTPUT_DB=$@ \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_final.tcl)
+	@grep -E '^final' $(TOP_DIR)/logs/6_final.log
+
+$(TOP_DIR)/6_final.gds: $(call stamp,$(TOP_DIR)/6_final.odb flow/gds.py $(BUILD)/caf_part/6_final.gds)
+	@echo "top-gds"
+	@$(call run,$(TOP_DIR)/logs/6_gds.log,$(call stream,$(TOP_DIR)/6_final.def,caf_top,\
+		$(TECH_LEF) $(CELL_LEF) $(call sram_lef,64x64) $(PART_LEF),\
+		$(CELL_GDS) $(call sram_gds,64x64 256x64 256x16 256x32) $(BUILD)/caf_part/6_final.gds,$@))
+	@tail -1 $(TOP_DIR)/logs/6_gds.log
+
+# HAND-OFF VIEWS
+.PHONY: top-views
+top-views: $(TOP_DIR)/6_final.gds
+	mkdir -p $(TOP_DIR)/views
+	cp $(TOP_DIR)/6_final.v $(TOP_DIR)/views/caf_top.v
+	cp $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/views/caf_top_slow.spef
+	cp $(TOP_DIR)/6_final_fast.spef $(TOP_DIR)/views/caf_top_fast.spef
+	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/views/caf_top.def
+	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/views/caf_top.gds
+	cp $(TOP_SDC) $(TOP_DIR)/views/
+
+# 5 CLOCK TREE
+# The partition's own insertion delay is read from its clock tree report.
+PART_CLOCK_LOG ?= $(BUILD)/caf_part/logs/5_cts.log
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/5_cts.odb
+$(TOP_DIR)/5_cts.odb: $(call stamp,$(TOP_DIR)/4_place.odb $(TOP_FLOW)/5_cts.tcl flow/part/check.tcl $(TOP_SDC) $(PART_CLOCK_LOG)) $(TOP_SETUP)
+	@echo "top-cts"
+	@$(call run,$(TOP_DIR)/logs/5_cts.log,env INPUT_DB=$(TOP_DIR)/4_place.odb OUTPUT_DB=$@ PART_CLOCK_LOG=$(PART_CLOCK_LOG) \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/5_cts.tcl)
+	@grep -E '^(PASS|FAIL|partition|padding|balance|tree|final|after|legalized|hold buffers|tree and)' $(TOP_DIR)/logs/5_cts.log
+	@mkdir -p runs && cp $(TOP_DIR)/5_cts.png runs/caf_top_5_cts.png

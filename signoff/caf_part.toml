@@ -60,3 +60,9 @@ load_ff = 10
 name = ["scan_out*"]
 output_ns = [0.0, 3.0]
 load_ff = 10
+
+# COVERAGE
+[[coverage.exclude]]
+module = "part_power"
+text = ["if (total_high[16]) begin"]
+reason = "over 1,024 segments a cell reaches at most 1.5 x 2^30, so no input reaches the saturating clamp (plan, Magnitude and power cells)"

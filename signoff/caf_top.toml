@@ -73,3 +73,9 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# COVERAGE
+[[coverage.exclude]]
+module = "part_power"
+text = ["if (total_high[16]) begin"]
+reason = "over 1,024 segments a cell reaches at most 1.5 x 2^30, so no input reaches the saturating clamp (plan, Magnitude and power cells)"

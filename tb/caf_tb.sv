@@ -35,6 +35,7 @@ module caf_tb;
   localparam real HCLK_DRIVE = 2.0;      // inputs change this long after an hclk edge
   localparam real RST_N_MIN = 80.0;
   localparam real HRESETN_MIN = 40.0;
+  localparam int  REQUEST_LIMIT = 2600;  // cycles from the last pair of a dwell to the next request
 
   // DESIGN PORTS
   logic        clk;
@@ -595,8 +596,16 @@ module caf_tb;
         if (search_head >= search_count) begin
           fail($sformatf("request %h with no search expected", pre_req_data));
         end else if (search_req_seen[search_head] < MAX_LEVELS) begin
-          search_req_rise[search_head][search_req_seen[search_head]] = cycle - 1;
-          search_req_seen[search_head]++;
+          int s;
+          int k;
+          s = search_head;
+          k = search_req_seen[s];
+          search_req_rise[s][k] = cycle - 1;
+          if (k > 0 && search_last_pair[s][k - 1] >= 0 && cycle - 1 - search_last_pair[s][k - 1] > REQUEST_LIMIT) begin
+            fail($sformatf("request %0d of %s rose %0d cycles after the last pair of its dwell", k,
+                           case_name[search_slot[s]], cycle - 1 - search_last_pair[s][k - 1]));
+          end
+          search_req_seen[s]++;
         end
       end
       if (pre_req_valid && !pre_req_ready) req_stall_cycles++;
@@ -797,7 +806,9 @@ module caf_tb;
   endtask
 
   // RESETS
-  task automatic pulse_rst_n(input real length, input bit stop_player = 1'b0);
+  // With pair_last set, a pair is presented at the last clk edge before the
+  // release, so that a pair taken right after the release follows it at once.
+  task automatic pulse_rst_n(input real length, input bit stop_player = 1'b0, input bit pair_last = 1'b0);
     real start;
     start = $realtime;
     rst_n = 1'b0;
@@ -809,8 +820,18 @@ module caf_tb;
       wait (!player_active);
       player_stop = 1'b0;
     end
-    do @(posedge clk); while ($realtime + CLK_DRIVE - start < length);
+    forever begin
+      @(posedge clk);
+      if ($realtime + CLK_DRIVE - start >= length) break;
+      if (pair_last && $realtime + clk_period + CLK_DRIVE - start >= length) begin
+        #(CLK_DRIVE);
+        s_axis_tvalid = 1'b1;
+        s_axis_tuser = 1'($urandom);
+        s_axis_tdata = {16'($urandom), 32'($urandom)};
+      end
+    end
     #(CLK_DRIVE);
+    if (pair_last) drop_pair();
     rst_n = 1'b1;
   endtask
 
@@ -1171,7 +1192,7 @@ module caf_tb;
     reg_expect(REG_STATUS, STATUS_BUSY, STATUS_FLAGS, "STATUS before rst_n");
     random_delay(30.0);
     setup_hold = 1'b1;
-    pulse_rst_n(RST_N_MIN + real'($urandom_range(60)), 1'b1);
+    pulse_rst_n(RST_N_MIN + real'($urandom_range(60)), 1'b1, 1'b1);
 
     // a pair with tuser in the first cycle after the release starts a new run of the case
     fresh = expect_search(0, 1'b1);

@@ -17,7 +17,7 @@ if {$source ni {2_floorplan 3_pdn 4_place}} {
   set_propagated_clock [all_clocks]
 }
 if {$source eq "6_final"} {
-  read_spef $part_dir/6_final.spef
+  read_spef $part_dir/6_final_$corner.spef
 } elseif {$source ne "2_floorplan"} {
   estimate_parasitics -placement
 }

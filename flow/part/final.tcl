@@ -13,12 +13,19 @@ global_connect
 run_checks {{check_macros 1} check_supplies}
 
 # EXTRACTION
-# One extraction from the kit's flow rules serves both corners.
+# The kit's flow rules give the typical view. The slow corner takes resistance and
+# capacitance 11% up and the fast corner 11% down, for max and min RC.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rules
-write_spef $part_dir/6_final.spef
-read_spef $part_dir/6_final.spef
+write_spef $part_dir/6_final_typ.spef
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $part_dir/6_final_slow.spef
+set down [expr {0.89 / 1.11}]
+adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
+write_spef $part_dir/6_final_fast.spef
+read_spef -corner slow $part_dir/6_final_slow.spef
+read_spef -corner fast $part_dir/6_final_fast.spef
 
 # REPORTS
 proc slack_ns {corner kind side} {

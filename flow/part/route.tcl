@@ -53,6 +53,28 @@ proc overflowed {report} {
   return [expr {[file exists $report] && [file size $report] > 0}]
 }
 
+# Wires from the detailed route can still break the antenna ratio. Fill
+# makes way for the diodes, and the touched nets are routed again.
+proc route_antennas {} {
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $::part_dir/6_route_drc.rpt -verbose 1
+    puts "antenna round $round: [detailed_route_num_drvs] routing violations"
+  }
+  return [check_antennas]
+}
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
 if {$step eq "global"} {
   # PORT DIODES
   # The abstract carries no antenna values, so the top's wires to the pins
@@ -131,19 +153,77 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
   # DETAILED ROUTE
   detailed_route -output_drc $part_dir/6_route_drc.rpt -verbose 1
+  puts "detailed route: [detailed_route_num_drvs] violations"
+  route_antennas
+
+  # EXTRACTION
+  # As in the final stage: the kit's rules, with 11% more RC at slow and 11%
+  # less at fast.
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  write_spef $part_dir/6_route_slow.spef
+  set down [expr {0.89 / 1.11}]
+  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
+  write_spef $part_dir/6_route_fast.spef
+  read_spef -corner slow $part_dir/6_route_slow.spef
+  read_spef -corner fast $part_dir/6_route_fast.spef
+  report_slack "routed"
+
+  # TIMING ECO
+  # Setup and hold repair on the extracted wires, in the routing session,
+  # because a detailed route read back from the database stops the router
+  # with false non-orthogonal wires (DRT-1010). The resizer drops the wires of
+  # the nets it changes. Only new and resized cells may move, and a cell that
+  # moved loses its nets' wires too.
+  remove_fillers
+  set cells_before [cell_state]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set cells_after [cell_state]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "timing eco: $changed cells new, resized or moved"
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $part_dir/6_route_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
-  puts "detailed route: $violations violations"
-  check_antennas
+  set antennas [route_antennas]
+  puts "detailed route: $violations routing and $antennas antenna violations"
   global_connect
   run_checks {check_supplies}
 
   # REPORTS
-  estimate_parasitics -global_routing
-  report_slack "detailed route"
   report_design_area
   write_stage 6_route
   save_image -resolution 1.0 $part_dir/6_route.png
-  if {$violations > 0} {
-    error "$violations routing violations"
+  if {$violations > 0 || $antennas > 0} {
+    error "$violations routing and $antennas antenna violations"
   }
 }

@@ -1,0 +1,221 @@
+source flow/top/platform.tcl
+source flow/outline.tcl
+source flow/part/check.tcl
+set_thread_count $::env(THREADS)
+set step $::env(ROUTE_STEP)
+
+read_db $::env(INPUT_DB)
+read_libraries
+read_sdc constraints/caf_top_func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_dont_use $dont_use
+set_parasitics
+
+# LAYERS
+# Signals and the top's own clock tree stay on Metal1 to Metal5. Metal2 and
+# Metal3 are kept lighter, because a crowded Metal2 slows detailed routing
+# most.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+proc slack_ns {corner kind side} {
+  set scene [sta::find_scene $corner]
+  if {$kind eq "worst"} {
+    return [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+  }
+  return [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+}
+
+proc report_slack {title} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $title $corner \
+      [slack_ns $corner worst max] [slack_ns $corner total max] [slack_ns $corner worst min] [slack_ns $corner total min]]
+  }
+}
+
+set output_dir [file dirname $::env(OUTPUT_DB)]
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Wires from the detailed route can still break the antenna ratio. Fill
+# makes way for the diodes, and the touched nets are routed again.
+proc route_antennas {} {
+  for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $::output_dir/6_route_drc.rpt -verbose 1
+    puts "antenna round $round: [detailed_route_num_drvs] routing violations"
+  }
+  return [check_antennas]
+}
+
+if {$step eq "global"} {
+  # PARTITION EDGE DIODES
+  # The partitions' abstracts carry no antenna values, so a long top wire from
+  # a partition output to a top gate is unseen by the checker. A diode beside
+  # each such gate protects it; the partitions protect their own inputs.
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "caf_part"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isOutputSignal] || [[$gate getMaster] isBlock]} continue
+        set diode [odb::dbInst_create $block $diode_master "edge_diode_[incr diodes]"]
+        [$diode findITerm A] connect $net
+        set box [$gate getBBox]
+        $diode setLocation [$box xMax] [$box yMin]
+        $diode setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "partition edge diodes: $diodes"
+  detailed_placement
+  global_connect
+
+  # GLOBAL ROUTE
+  set congestion $output_dir/6_groute_congestion.rpt
+  file delete $congestion
+  global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_slack "global route"
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+
+  # ANTENNAS
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  check_antennas
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack "after antenna repair"
+
+  # FILL
+  # Fill only, without decap cells, placed ahead of detailed routing.
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  run_checks {{check_macros 1} check_supplies}
+
+  # REPORTS
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format full_clock_expanded -digits 3
+    report_checks -path_delay min -corner $corner -group_path_count 3 -digits 3
+  }
+  report_design_area
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -resolution 1.0 $output_dir/6_groute_congestion.png
+  # A route that overflows is kept under another name, so detailed routing
+  # never starts from it.
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    write_db $output_dir/6_groute_overflow.odb
+    error "global route overflows, see $congestion"
+  }
+  write_db $::env(OUTPUT_DB)
+}
+
+if {$step eq "detail"} {
+  # DETAILED ROUTE
+  detailed_route -output_drc $output_dir/6_route_drc.rpt -verbose 1
+  puts "detailed route: [detailed_route_num_drvs] violations"
+  route_antennas
+
+  # EXTRACTION
+  # As in the final stage: the kit's rules, with 11% more RC at slow and 11%
+  # less at fast.
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+  write_spef $output_dir/6_route_slow.spef
+  set down [expr {0.89 / 1.11}]
+  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
+  write_spef $output_dir/6_route_fast.spef
+  read_spef -corner slow $output_dir/6_route_slow.spef
+  read_spef -corner fast $output_dir/6_route_fast.spef
+  report_slack "routed"
+
+  # TIMING ECO
+  # Setup and hold repair on the extracted wires, in the routing session,
+  # because a detailed route read back from the database stops the router
+  # with false non-orthogonal wires (DRT-1010). The resizer drops the wires of
+  # the nets it changes. Only new and resized cells may move, and a cell that
+  # moved loses its nets' wires too.
+  remove_fillers
+  set cells_before [cell_state]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set cells_after [cell_state]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "timing eco: $changed cells new, resized or moved"
+  global_route -end_incremental -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $output_dir/6_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antennas [route_antennas]
+  puts "detailed route: $violations routing and $antennas antenna violations"
+  global_connect
+  run_checks {check_supplies}
+
+  # REPORTS
+  report_design_area
+  write_db $::env(OUTPUT_DB)
+  save_image -resolution 1.0 [file rootname $::env(OUTPUT_DB)].png
+  if {$violations > 0 || $antennas > 0} {
+    error "$violations routing and $antennas antenna violations"
+  }
+}
