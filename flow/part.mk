@@ -94,7 +94,7 @@ $(PART_DIR)/6_groute.odb: $(call stamp,$(PART_DIR)/5_cts.odb $(PART_FLOW)/route.
 	@$(call run,$(PART_DIR)/logs/6_groute.log,env ROUTE_STEP=global $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
 	@grep -E '^(global route|after antenna|port diodes)|GRT-0012|ANT-0002' $(PART_DIR)/logs/6_groute.log
 
-$(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl) $(PART_SETUP)
+$(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl flow/extract.tcl) $(PART_SETUP)
 	@echo "part-route"
 	@$(call run,$(PART_DIR)/logs/6_route.log,env ROUTE_STEP=detail THREADS=4 $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
 	@grep -E '^(detailed route|routed|timing eco)' $(PART_DIR)/logs/6_route.log
@@ -103,7 +103,7 @@ $(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/rout
 .PHONY: part-final part-gds
 part-final: $(PART_DIR)/6_final.odb
 part-gds: $(PART_DIR)/6_final.gds
-$(PART_DIR)/6_final.odb: $(call stamp,$(PART_DIR)/6_route.odb $(PART_FLOW)/final.tcl) $(PART_SETUP)
+$(PART_DIR)/6_final.odb: $(call stamp,$(PART_DIR)/6_route.odb $(PART_FLOW)/final.tcl flow/extract.tcl) $(PART_SETUP)
 	@echo "part-final"
 	@$(call run,$(PART_DIR)/logs/6_final.log,$(OPENROAD) -no_init -exit $(PART_FLOW)/final.tcl)
 	@grep -E '^final' $(PART_DIR)/logs/6_final.log

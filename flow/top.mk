@@ -70,14 +70,14 @@ $(TOP_DIR)/6_groute.odb: $(call stamp,$(TOP_DIR)/5_cts.odb $(TOP_FLOW)/6_route.t
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
 	@grep -E '^(global route|after|partition edge)|GRT-0012|ANT-0002' $(TOP_DIR)/logs/6_groute.log
 
-$(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl) $(TOP_SETUP)
+$(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl flow/extract.tcl) $(TOP_SETUP)
 	@echo "top-route"
 	@$(call run,$(TOP_DIR)/logs/6_route.log,env ROUTE_STEP=detail INPUT_DB=$(TOP_DIR)/6_groute.odb OUTPUT_DB=$@ \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
 	@grep -E '^(detailed route|routed|timing eco)' $(TOP_DIR)/logs/6_route.log
 
 # FINAL DATABASE, PARASITICS, NETLIST AND GDS
-$(TOP_DIR)/6_final.odb: $(call stamp,$(TOP_DIR)/6_route.odb $(TOP_FLOW)/6_final.tcl) $(TOP_SETUP)
+$(TOP_DIR)/6_final.odb: $(call stamp,$(TOP_DIR)/6_route.odb $(TOP_FLOW)/6_final.tcl flow/extract.tcl) $(TOP_SETUP)
 	@echo "top-final"
 	@$(call run,$(TOP_DIR)/logs/6_final.log,env INPUT_DB=$(TOP_DIR)/6_route.odb OUTPUT_DB=$@ \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_final.tcl)

@@ -31,6 +31,38 @@ module caf_top (
   output logic [caf_pkg::SCAN_CHAINS-1:0] scan_out
 );
 
+  // CORE RESET
+  // rst_n comes with 40% of the period outside, too little to cross the die.
+  // Every unit behind the input capture leaves reset one clk edge after the
+  // pin, from a register of its own, and the capture register is what sees
+  // the first cycle. Assertion stays asynchronous, and test mode takes the
+  // pin directly so that scan never drives a reset.
+  logic       core_rst_n;
+  logic [3:0] part_rst_n;
+  (* keep *) logic       core_release;
+  (* keep *) logic [3:0] part_release;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_release <= 1'b0;
+    end else begin
+      core_release <= 1'b1;
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_part_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_release[part] <= 1'b0;
+      end else begin
+        part_release[part] <= 1'b1;
+      end
+    end
+  end
+
+  assign core_rst_n = test_mode ? rst_n : core_release;
+  assign part_rst_n = test_mode ? {4{rst_n}} : part_release;
+
   // INPUT CAPTURE
   logic        pair_valid;
   logic        pair_tuser;
@@ -55,7 +87,7 @@ module caf_top (
 
   top_filter u_filter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .pair_valid   (pair_valid),
     .pair_tuser   (pair_tuser),
     .pair_data    (pair_data),
@@ -73,7 +105,7 @@ module caf_top (
 
   top_fft u_fft (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .branch_valid (branch_valid),
     .branch_last  (branch_last),
@@ -92,7 +124,7 @@ module caf_top (
 
   top_requant u_requant (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (core_rst_n),
     .shift   (settings.requant_shift),
     .x_valid (x_valid),
     .x_last  (x_last),
@@ -114,7 +146,7 @@ module caf_top (
 
   top_window u_window (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .pair_valid    (pair_valid),
     .pair_tuser    (pair_tuser),
     .pair_branch   (pair_branch),
@@ -142,7 +174,7 @@ module caf_top (
 
   top_dealer u_dealer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .q_valid   (q_valid),
     .q_last    (q_last),
     .q_data    (q_data),
@@ -176,7 +208,7 @@ module caf_top (
 
   top_schedule u_schedule (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .take           (take),
     .settings       (settings),
@@ -199,7 +231,7 @@ module caf_top (
   // REQUEST LINK
   top_request_link u_request_link (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .load      (request_load),
     .data      (request_data),
     .taken     (request_taken),
@@ -224,7 +256,7 @@ module caf_top (
 
   top_cross_clk u_cross_clk (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (core_rst_n),
     .hresetn           (hresetn),
     .test_mode         (test_mode),
     .scan_en           (scan_en),
@@ -301,7 +333,7 @@ module caf_top (
 
   caf_part u_part0 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[1:0]),
@@ -327,7 +359,7 @@ module caf_top (
 
   caf_part u_part1 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:2]),
@@ -353,7 +385,7 @@ module caf_top (
 
   caf_part u_part2 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[5:4]),
@@ -379,7 +411,7 @@ module caf_top (
 
   caf_part u_part3 (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:6]),

@@ -141,6 +141,61 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - not routed
      - 
      - overflow packed in the north-east corner under the link pins
+   * - T4
+     - caf_top
+     - 594cdf2
+     - detailed placement
+     - +0.006
+     - 0
+     - 
+     - not routed
+     - not routed
+     - 
+     - filter products split in three, 56.6% of the T
+   * - P4
+     - caf_part
+     - 594cdf2, old die
+     - detailed route
+     - +0.034
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 
+     - density 0.65; 3 antenna violations left, 9 min detailed route
+   * - T5
+     - caf_top
+     - 29275c2
+     - detailed placement
+     - -0.023
+     - -0.023
+     - 
+     - not routed
+     - not routed
+     - 
+     - frozen die, 59.7% of the T, partition views after its tree
+   * - P5
+     - caf_part
+     - 29275c2
+     - GDS and full sign-off run
+     - -0.799
+     - -20.6
+     - +0.032
+     - 0
+     - 19,700 min-area
+     - 906,990 die
+     - flow saw +0.123: budgets from an ideal clock, patches lost to extraction
+   * - H1
+     - caf_top
+     - 29275c2 with the clock stage
+     - clock tree
+     - -1.873
+     - -52.7
+     - -0.735
+     - 
+     - 
+     - 
+     - tap spread 0.001 ns, skew 0.572 ns; rst_n across the die misses
 
 Records
 -------
@@ -151,3 +206,4 @@ Records
    top_grid
    top_placement
    part_clock_and_route
+   freeze_and_routing

@@ -66,3 +66,9 @@ load_ff = 10
 module = "part_power"
 text = ["if (total_high[16]) begin"]
 reason = "over 1,024 segments a cell reaches at most 1.5 x 2^30, so no input reaches the saturating clamp (plan, Magnitude and power cells)"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has one clock and no reset bypass, so test mode reaches no logic; the port keeps one scan interface for every level"

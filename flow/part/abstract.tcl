@@ -11,11 +11,12 @@ read_libraries [list $corner]
 # The views take both modes' arcs, so the scan enable stays free, and no input
 # driver, which write_timing_model would count into every arc.
 set timing_view 1
+# After the tree, the constraints measure the port budgets from it.
+if {$source ni {2_floorplan 3_pdn 4_place}} {
+  set ::clock_tree_built 1
+}
 read_flow_constraints
 set_parasitics
-if {$source ni {2_floorplan 3_pdn 4_place}} {
-  set_propagated_clock [all_clocks]
-}
 if {$source eq "6_final"} {
   read_spef $part_dir/6_final_$corner.spef
 } elseif {$source ne "2_floorplan"} {

@@ -2,8 +2,9 @@ source flow/part/setup.tcl
 source flow/part/check.tcl
 read_db $part_dir/6_route.odb
 read_libraries {slow fast}
+# The constraints measure the port budgets from the built tree.
+set ::clock_tree_built 1
 read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # CHECKS
@@ -12,18 +13,17 @@ check_antennas
 global_connect
 run_checks {{check_macros 1} check_supplies}
 
+# OUTPUTS
+# Written ahead of the extraction, which drops the router's patches.
+write_db $part_dir/6_final.odb
+write_def $part_dir/6_final.def
+write_verilog $part_dir/6_final.v
+save_image -resolution 1.0 $part_dir/6_final.png
+
 # EXTRACTION
-# The kit's flow rules give the typical view. The slow corner takes resistance and
-# capacitance 11% up and the fast corner 11% down, for max and min RC.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $part_dir/6_final_typ.spef
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $part_dir/6_final_slow.spef
-set down [expr {0.89 / 1.11}]
-adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
-write_spef $part_dir/6_final_fast.spef
+set ::env(EXTRACT_DB) $part_dir/6_final.odb
+set ::env(EXTRACT_OUT) $part_dir/6_final
+exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $part_dir/6_final_slow.spef
 read_spef -corner fast $part_dir/6_final_fast.spef
 
@@ -44,9 +44,3 @@ foreach corner {slow fast} {
 }
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# OUTPUTS
-write_db $part_dir/6_final.odb
-write_def $part_dir/6_final.def
-write_verilog $part_dir/6_final.v
-save_image -resolution 1.0 $part_dir/6_final.png

@@ -77,6 +77,9 @@ estimate_parasitics -placement
 run_checks {check_constraints check_macros}
 
 # REPAIR AND LEGALIZATION
+# Every port gets a buffer of its own, so the block's pins see one known
+# cell on each side.
+buffer_ports
 repair_design
 detailed_placement
 optimize_mirroring

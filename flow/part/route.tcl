@@ -4,8 +4,9 @@ set step $::env(ROUTE_STEP)
 set source [dict get {global 5_cts detail 6_groute} $step]
 read_db $part_dir/$source.odb
 read_libraries {slow fast}
+# The constraints measure the port budgets from the built tree.
+set ::clock_tree_built 1
 read_flow_constraints
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -157,18 +158,12 @@ if {$step eq "detail"} {
   route_antennas
 
   # EXTRACTION
-  # As in the final stage: the kit's rules, with 11% more RC at slow and 11%
-  # less at fast.
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $part_dir/6_route_slow.spef
-  set down [expr {0.89 / 1.11}]
-  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
-  write_spef $part_dir/6_route_fast.spef
-  read_spef -corner slow $part_dir/6_route_slow.spef
-  read_spef -corner fast $part_dir/6_route_fast.spef
+  write_db $part_dir/6_route_unrepaired.odb
+  set ::env(EXTRACT_DB) $part_dir/6_route_unrepaired.odb
+  set ::env(EXTRACT_OUT) $part_dir/6_route_unrepaired
+  exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $part_dir/6_route_unrepaired_slow.spef
+  read_spef -corner fast $part_dir/6_route_unrepaired_fast.spef
   report_slack "routed"
 
   # TIMING ECO
@@ -180,6 +175,7 @@ if {$step eq "detail"} {
   remove_fillers
   set cells_before [cell_state]
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   set unchanged {}

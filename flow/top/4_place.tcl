@@ -144,6 +144,8 @@ estimate_parasitics -placement
 run_checks {check_constraints check_macros}
 
 # REPAIR AND LEGALIZATION
+# Every port gets a buffer of its own.
+buffer_ports
 repair_design
 repair_timing -setup -setup_margin 0.05
 detailed_placement

@@ -5,8 +5,9 @@ set_thread_count $::env(THREADS)
 
 read_db $::env(INPUT_DB)
 read_libraries
+# The constraints measure the port budgets from the built tree.
+set ::clock_tree_built 1
 read_sdc constraints/caf_top_func.sdc
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set output [file rootname $::env(OUTPUT_DB)]
 
@@ -16,20 +17,19 @@ check_antennas
 global_connect
 run_checks {{check_macros 1} check_supplies}
 
+# OUTPUTS
+# Written ahead of the extraction, which drops the router's patches.
+write_db $::env(OUTPUT_DB)
+write_def $output.def
+write_verilog $output.v
+save_image -resolution 1.0 $output.png
+
 # EXTRACTION
-# The kit's flow rules give the typical view. The slow corner takes resistance and
-# capacitance 11% up and the fast corner 11% down, for max and min RC.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $output_typ.spef
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $output_slow.spef
-set down [expr {0.89 / 1.11}]
-adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
-write_spef $output_fast.spef
-read_spef -corner slow $output_slow.spef
-read_spef -corner fast $output_fast.spef
+set ::env(EXTRACT_DB) $output.odb
+set ::env(EXTRACT_OUT) $output
+exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow ${output}_slow.spef
+read_spef -corner fast ${output}_fast.spef
 
 # REPORTS
 proc slack_ns {corner kind side} {
@@ -48,9 +48,3 @@ foreach corner {slow fast} {
 }
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# OUTPUTS
-write_db $::env(OUTPUT_DB)
-write_def $output.def
-write_verilog $output.v
-save_image -resolution 1.0 $output.png

@@ -6,21 +6,23 @@ set step $::env(ROUTE_STEP)
 
 read_db $::env(INPUT_DB)
 read_libraries
+# The constraints measure the port budgets from the built tree.
+set ::clock_tree_built 1
 read_sdc constraints/caf_top_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $dont_use
 set_parasitics
 
 # LAYERS
-# Signals and the top's own clock tree stay on Metal1 to Metal5. Metal2 and
-# Metal3 are kept lighter, because a crowded Metal2 slows detailed routing
-# most.
-set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+# Signals stay on Metal1 to Metal5. The router gives one layer range to every
+# clock net that drives no register, which puts the H on Metal5 and TopMetal1
+# and with it the inner nets of the top's own trees. Metal2 and Metal3 are
+# kept lighter, because a crowded Metal2 slows detailed routing most.
+set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -43,6 +45,22 @@ proc report_slack {title} {
 
 set output_dir [file dirname $::env(OUTPUT_DB)]
 
+# The H nets are dont_touch against timing repair, which also refuses their
+# antenna diodes, so the mark is lifted for the antenna repair alone.
+proc repair_antennas_held {} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+}
+
 proc cell_state {} {
   set state [dict create]
   foreach inst [$::block getInsts] {
@@ -56,7 +74,7 @@ proc cell_state {} {
 proc route_antennas {} {
   for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+    repair_antennas_held
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $::output_dir/6_route_drc.rpt -verbose 1
@@ -111,7 +129,7 @@ if {$step eq "global"} {
   report_slack "after repair"
 
   # ANTENNAS
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas_held
   check_antennas
   global_connect
   estimate_parasitics -global_routing
@@ -149,18 +167,12 @@ if {$step eq "detail"} {
   route_antennas
 
   # EXTRACTION
-  # As in the final stage: the kit's rules, with 11% more RC at slow and 11%
-  # less at fast.
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $output_dir/6_route_slow.spef
-  set down [expr {0.89 / 1.11}]
-  adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
-  write_spef $output_dir/6_route_fast.spef
-  read_spef -corner slow $output_dir/6_route_slow.spef
-  read_spef -corner fast $output_dir/6_route_fast.spef
+  write_db $output_dir/6_route_unrepaired.odb
+  set ::env(EXTRACT_DB) $output_dir/6_route_unrepaired.odb
+  set ::env(EXTRACT_OUT) $output_dir/6_route_unrepaired
+  exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $output_dir/6_route_unrepaired_slow.spef
+  read_spef -corner fast $output_dir/6_route_unrepaired_fast.spef
   report_slack "routed"
 
   # TIMING ECO
@@ -172,6 +184,7 @@ if {$step eq "detail"} {
   remove_fillers
   set cells_before [cell_state]
   global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   set unchanged {}

@@ -1,0 +1,94 @@
+Filter split, RTL freeze and the first routed partition
+=======================================================
+
+Runs T4, T5, P5, P6 and H1 of the table.
+
+Filter multiplier
+-----------------
+
+The placed top missed by 3.38 ns in the filter's 7 x 16 partial products
+(T2). Each lane now forms three 4 x 16 partial products and sums them in the
+next cycle, and each lane has its own coefficient register, so one register
+drives 48 partial-product inputs instead of 192. Synthesis merged the four
+copies at first, so flops whose output carries ``keep`` in the RTL are now
+marked keep before the generic passes.
+
+The flow frees ``scan_en`` and ``test_mode`` so that shift paths get hold
+repair, and it used to time them at the 7.5 ns core period. They change only
+between shift and capture, so the flow bounds them by the 40 ns shift period.
+Placement also runs a setup repair after its design repair.
+
+========================= ============ ============
+Run                       WNS (ns)     TNS (ns)
+========================= ============ ============
+T2, 7 x 16 products       -3.380       -113.9
+T4, 4 x 16 products       +0.006       0
+T5, frozen die            -0.023       -0.023
+========================= ============ ============
+
+RTL freeze and die
+------------------
+
+At freeze the placed partition held 324,400 um2 of cells and the top
+522,100 um2. With 733,674 um2 of SRAM, 52% of the core asks for 4.91 mm2,
+so the die went from 2,690.4 x 2,017.8 um to 2,577.6 x 1,933.2 um and each
+partition to 1,038.72 x 876.96 um. The top's T is then 59.7% full (T5).
+
+Partition route
+---------------
+
+At a placement density of 0.65 instead of 0.94 the merge logic no longer
+packs under the link pins, and the first global route had no overflow. The
+detailed route took 9 minutes on 4 threads with no violation and left 3
+antenna violations, so the route stage now repeats antenna repair with the
+fill taken out, and routes again. A timing ECO on extracted parasitics
+follows in the same session. Started from the saved database in a new
+session, the router stopped on wires it read back as non-orthogonal
+(DRT-1010, a known router fault), so the ECO stays in the routing session.
+
+The first full sign-off run of the partition (P5) passed lock, design, size,
+constrained, exceptions, sdc, bench, coverage, mutants, lvs, grid, power, ir,
+placement, macros, antenna, equiv, rtl, gatesim and crossings, and showed
+four faults of the flow:
+
+- Setup -0.80 ns on ``cin_data`` and recovery -0.99 ns on ``rst_n``. The
+  route and final stages read the constraints before marking the tree as
+  built, so the port budgets counted from an ideal clock, 1.4 ns early. The
+  flow saw +0.12 ns, and hold repair put up to five delay cells on the link
+  inputs. The stages now mark the tree as built before the constraints.
+- 19,700 minimum-area markers on Metal2 to Metal4. Extraction drops the
+  router's patches from the database it runs on, and the final stage wrote
+  the database after extracting. Extraction now runs in a session of its
+  own, and every stage writes its database before it.
+- 48 ports without a buffer, and 8 pins over their capacitance limit (SRAM
+  outputs at 64 fF). Placement now buffers every port, and the ECO repairs
+  slew and capacitance with 20% margin before timing.
+- ``test_mode`` is unread in the partition, which has no reset to bypass. It
+  is listed as allowed, with that reason.
+
+H-tree
+------
+
+The clock tree stage (H1, on the T5 placement with views from the P5
+partition) places the trunk in the west slot, a buffer pair at the H centre,
+the bar and both legs, and one tap buffer beside each partition. All four
+branches are mirrors. The top's own registers hang on a fifth branch, which
+the tree builder builds from a temporary clock at its root; leaf nets more
+than 0.55 ns early get a buffer in front of their registers, and the tap
+branches get delay buffers until the partitions' mean insertion matches the
+top's.
+
+========================================== ========== ==========
+Figure                                      Slow       Fast
+========================================== ========== ==========
+tap arrival spread                          0.001 ns   0.001 ns
+insertion, pin to any register (max)        3.956 ns   2.135 ns
+skew across the clk domain                  0.572 ns   0.555 ns
+========================================== ========== ==========
+
+Setup after the tree missed by 0.5 to 1.9 ns on ``rst_n``, which reached the
+partitions and the spine straight from the pin with 40% of the period spent
+outside. Every unit behind the input capture now leaves reset one clk edge
+after the pin, from a register of its own (one for the top, one for each
+partition), with assertion still asynchronous and test mode taking the pin
+directly. The bench and the four-state reset simulation pass with it.
