@@ -80,7 +80,67 @@ run_checks {check_constraints check_macros}
 # Every port gets a buffer of its own, so the block's pins see one known
 # cell on each side.
 buffer_ports
+
+# SRAM PINS
+# The SRAM pins allow 64 fF of load and 0.6 ns of input slew, which a long
+# route breaks, and design repair adds no buffer at a macro pin. A pin whose
+# net reaches more than 40 um away gets a buffer beside it.
+set dbu [$block getDefUnits]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set reach [expr {max($reach, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+    if {$reach < 40 * $dbu} continue
+    set pin [get_pins [string map {[ \[ ] \]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[llength $pin] != 1} {
+      error "no pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name sram_buffer -net_name sram_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+        -buffer_name sram_buffer -net_name sram_net
+    }
+    incr sram_buffers
+  }
+}
+puts "SRAM pin buffers: $sram_buffers"
+
+# RESET TREE
+# Design repair builds the reset's fanout tree from the smallest buffer, and
+# timing repair leaves recovery paths alone, so the tree's buffers are made
+# larger once it is built.
 repair_design
+set reset_buffers 0
+set nets [list [[$block findBTerm rst_n] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+        incr reset_buffers
+      }
+      lappend next [[$inst findITerm X] getNet]
+    }
+  }
+  set nets $next
+}
+puts "reset tree buffers made larger: $reset_buffers"
 detailed_placement
 optimize_mirroring
 global_connect

@@ -19,13 +19,13 @@ if {[info commands ::sta::sta_warn_counted] eq ""} {
 
 read_db $::env(INPUT_DB)
 read_libraries
-# Scan enable and test mode are left free, so shift paths are timed too.
-# They change only between shift and capture, where the test protocol
-# allows them one shift period to settle.
+# Scan enable is left free, so shift paths are timed too. It changes only
+# between shift and capture, where the test protocol allows it one shift
+# period to settle. Test mode stays at 0: it only selects the reset pins
+# directly, on paths that shift mode times at its own period.
 read_sdc constraints/caf_top_func.sdc
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+set_max_delay 40.0 -from [get_ports scan_en]
 set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -17,14 +17,14 @@ if {[info commands ::sta::sta_warn_counted] eq ""} {
   }
 }
 
-# Scan enable and test mode are left free, as in placement, and bounded by
-# one shift period. The ports go in by variable, because STA parses the
-# calling line of an exception as a list when it is made inside a procedure.
+# Scan enable is left free, as in placement, and bounded by one shift
+# period; test mode stays at 0. The port goes in by variable, because STA
+# parses the calling line of an exception as a list when it is made inside a
+# procedure.
 proc read_constraints {} {
   read_sdc constraints/caf_top_func.sdc
   unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports test_mode]
-  set test_ports [get_ports {scan_en test_mode}]
+  set test_ports [get_ports scan_en]
   set_max_delay 40.0 -from $test_ports
 }
 
@@ -716,6 +716,7 @@ report_slack "after tree"
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.05
+remove_rebuffer_chains
 report_slack "after setup repair"
 repair_timing -hold -hold_margin 0.03
 report_slack "after hold repair"
@@ -726,6 +727,7 @@ detailed_placement
 estimate_parasitics -placement
 report_slack "legalized"
 repair_timing -setup -setup_margin 0.05
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 optimize_mirroring

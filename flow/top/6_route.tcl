@@ -10,8 +10,7 @@ read_libraries
 set ::clock_tree_built 1
 read_sdc constraints/caf_top_func.sdc
 unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+set_max_delay 40.0 -from [get_ports scan_en]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $dont_use
@@ -20,11 +19,12 @@ set_parasitics
 # LAYERS
 # Signals stay on Metal1 to Metal5. The router gives one layer range to every
 # clock net that drives no register, which puts the H on Metal5 and TopMetal1
-# and with it the inner nets of the top's own trees. Metal2 and Metal3 are
-# kept lighter, because a crowded Metal2 slows detailed routing most.
+# and with it the inner nets of the top's own trees. Metal2 and Metal3 keep
+# 70% of their tracks: at 35% and 50% the filter's nets in the north strip
+# took detours of up to 4 ns.
 set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
@@ -61,6 +61,15 @@ proc repair_antennas_held {} {
   }
 }
 
+# The detailed router takes its layer range from the signal layers, so the
+# range reaches TopMetal1 while it runs. The global route's guides keep the
+# signals on Metal1 to Metal5.
+proc route_detail {} {
+  set_routing_layers -signal Metal1-TopMetal1 -clock Metal5-TopMetal1
+  detailed_route -output_drc $::output_dir/6_route_drc.rpt -verbose 1
+  set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
+}
+
 proc cell_state {} {
   set state [dict create]
   foreach inst [$::block getInsts] {
@@ -77,7 +86,7 @@ proc route_antennas {} {
     repair_antennas_held
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $::output_dir/6_route_drc.rpt -verbose 1
+    route_detail
     puts "antenna round $round: [detailed_route_num_drvs] routing violations"
   }
   return [check_antennas]
@@ -122,6 +131,7 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0.05 -verbose
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion
@@ -162,7 +172,7 @@ if {$step eq "global"} {
 
 if {$step eq "detail"} {
   # DETAILED ROUTE
-  detailed_route -output_drc $output_dir/6_route_drc.rpt -verbose 1
+  route_detail
   puts "detailed route: [detailed_route_num_drvs] violations"
   route_antennas
 
@@ -186,6 +196,7 @@ if {$step eq "detail"} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -verbose
+  remove_rebuffer_chains
   repair_timing -hold -hold_margin 0.03 -verbose
   set unchanged {}
   foreach inst [$block getInsts] {
@@ -217,7 +228,7 @@ if {$step eq "detail"} {
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $output_dir/6_route_drc.rpt -verbose 1
+  route_detail
   set violations [detailed_route_num_drvs]
   set antennas [route_antennas]
   puts "detailed route: $violations routing and $antennas antenna violations"

@@ -42,6 +42,8 @@ proc set_parasitics {} {
   set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
   set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
   set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+  # TopMetal1 at its minimum width of 1.64 um, from the technology LEF.
+  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
   set_layer_rc -via Via1 -resistance 2.0E-3
   set_layer_rc -via Via2 -resistance 2.0E-3
   set_layer_rc -via Via3 -resistance 2.0E-3
@@ -54,3 +56,24 @@ proc set_parasitics {} {
 
 # Cells that no repair or placement step may pick.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Setup repair can string dozens of buffers along one side path and then fail
+# on it. Every rebuffer fed by another rebuffer is taken out again, which
+# leaves at most one on each path.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend chained [$inst getName]
+        break
+      }
+    }
+  }
+  puts "rebuffer chains: [llength $chained] buffers removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
+}
