@@ -188,7 +188,7 @@ proc through_buffers {net} {
     set queue [lrange $queue 1 end]
     if {[dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
-    if {[llength [$current getBTerms]] > 0} {
+    if {$current ne $net && [llength [$current getBTerms]] > 0} {
       return $current
     }
     foreach iterm [$current getITerms] {

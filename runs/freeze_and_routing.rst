@@ -92,3 +92,52 @@ outside. Every unit behind the input capture now leaves reset one clk edge
 after the pin, from a register of its own (one for the top, one for each
 partition), with assertion still asynchronous and test mode taking the pin
 directly. The bench and the four-state reset simulation pass with it.
+
+Partition sign-off
+------------------
+
+P6 rebuilt the partition with the tree marked as built before the
+constraints and extraction in its own session. Slack, drc and routing then
+failed only on what the flow had not yet touched:
+
+- Recovery -0.079 ns from ``rst_n``, through two hold delay cells and six
+  levels of ``sg13g2_buf_1`` that design repair built. Timing repair leaves
+  recovery paths alone, so placement now makes every buffer of the reset's
+  tree a ``sg13g2_buf_4`` (30 buffers).
+- SRAM outputs at up to 136 fF against their 64 fF limit and one SRAM input
+  at 0.69 ns of slew against 0.6 ns. Design repair reports these pins but
+  adds no buffer at a macro pin, even on the routed database, so placement
+  now puts a buffer beside every SRAM pin whose net reaches beyond 40 um
+  (218 buffers).
+
+P7 then passed 23 checks at sign-off:
+
+::
+
+   PASS  slack        42 of 43 items passed      setup +0.128 ns, hold +0.048 ns
+   PASS  electrical   19 of 20 items passed
+   PASS  drc          3 of 4 items passed        (the rest was a stale pending row)
+   PASS  lvs          12 of 12 items passed
+   FAIL  clocks       8 of 10 items passed
+         slew/func/typ_1p20V_25C: 160.67 ps (at most 150), a_sample[2]$_DFF_P_/CLK
+
+The flow's own final report showed -0.115 ns where sign-off measured
++0.128 ns, so the flow is now on the safe side. The clock slew miss is one
+leaf cluster with a long wire, and it stays pending.
+
+Top route
+---------
+
+The first global route of the top after its tree (run on the T6 tree)
+detoured short filter nets by up to 4 ns with Metal2 and Metal3 at 35% and
+50% of their tracks, and setup read -4.2 ns. At 70% on both the same tree
+read -1.4 ns. Setup repair in the route stage then strung 40 ``rebuffer``
+cells on one filter path and took it from -0.77 to -2.12 ns. Chains of
+rebuffers are removed after repair in the tree stage, but ``remove_buffers``
+crashes inside an open incremental route, so the route stages repair by
+sizing and pin swaps only. T6 reached global route at -0.783 ns with no
+overflow, and detailed routing was running when this record was written.
+
+The partition's floorplan check traced scan chains from the port net and
+stopped there once placement buffered every port; it now starts past the
+port.

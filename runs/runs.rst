@@ -196,6 +196,39 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - tap spread 0.001 ns, skew 0.572 ns; rst_n across the die misses
+   * - P6
+     - caf_part
+     - e8c4e34
+     - GDS and full sign-off run
+     - -0.079 (recovery)
+     - -1.3
+     - +0.048
+     - 0
+     - 0
+     - 906,990 die
+     - budgets from the built tree: 19 checks pass; SRAM pins over 64 fF, reset tree of buf_1
+   * - P7
+     - caf_part
+     - 161105c
+     - GDS and full sign-off run
+     - +0.128
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 906,990 die
+     - 23 checks pass; one clock pin at 160.7 ps of slew (typical) fails clocks
+   * - T6
+     - caf_top
+     - 161105c with the route fixes
+     - global route
+     - -0.783
+     - -9.9
+     - +0.030
+     - 0
+     - not routed
+     - 
+     - clock tree: tap spread 0.001 ns, skew 0.680 ns, insertion 4.255 ns; top hold buffers 2.6%
 
 Records
 -------

@@ -130,8 +130,9 @@ if {$step eq "global"} {
   # REPAIR
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.05 -verbose
-  remove_rebuffer_chains
+  # Sizing and pin swaps only: rebuffering strung 40 buffers on one filter
+  # path here, and the chains cannot be removed while the route is open.
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion
@@ -195,8 +196,9 @@ if {$step eq "detail"} {
   set cells_before [cell_state]
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 0.05 -verbose
-  remove_rebuffer_chains
+  # Sizing and pin swaps only: rebuffering strung 40 buffers on one filter
+  # path here, and the chains cannot be removed while the route is open.
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   set unchanged {}
   foreach inst [$block getInsts] {

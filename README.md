@@ -9,63 +9,78 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top placed](runs/caf_top_4_place.png)
+![caf_part routed](runs/caf_part_6_final.png)
 
-The design is **not signed off**. Both levels are placed on the designed
-floorplan, and the partition has its clock tree; routing, the H-tree and GDS
-come next. The figures below are from commit eea1f3a, with the runs named in
-runs/runs.rst.
+The design is **not signed off**. The RTL is frozen and the die is fixed at
+2,577.6 x 1,933.2 um. The partition is routed to GDS and passes every
+sign-off check but one clock pin's slew. The top has its scripted H-tree and
+is being taken through routing; its layout, timing and deck checks are not
+measured yet. Figures below are from commit 161105c unless a row says
+otherwise, with the runs named in runs/runs.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, caf_part, slow corner | 7.5 ns | +0.087 ns WNS after its clock tree and repair | C1 |
-| Core clock, caf_top, slow corner, placed | 7.5 ns (issue bar: WNS no worse than -0.375 ns) | **-3.380 ns** WNS, -113.9 ns TNS, in the filter multipliers | T2 |
-| Request latency after a dwell | 2,600 cycles | 2,288 cycles | bench workload run, `signoff run --only bench` |
+| Core clock, caf_part, slow corner | 7.5 ns | setup +0.128 ns, hold +0.048 ns at sign-off | P7, `signoff run` |
+| Core clock, caf_top, slow corner, placed | 7.5 ns (WNS no worse than -0.375 ns when placed) | -0.023 ns with the partition's clock-tree views (T5, 29275c2) | T5 |
+| Core clock, caf_top, after its tree | 7.5 ns | -0.408 ns, estimated parasitics | T6 |
+| Request latency after a dwell | 2,600 cycles | 2,288 cycles | bench workload run |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
 | Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2 |
-| Top's own cells | about 17,500 | 24,220 | S3 |
-| Utilization of the top core | 52% at RTL freeze | not fixed yet: the outline is an estimate | |
-| Tap arrival spread | 0.15 ns | not built yet | |
-| Insertion delay | 5.1 ns | partition alone 1.21 to 1.59 ns at slow; H-tree not built | C1 |
-| Skew across the clk domain | 0.7 ns | partition alone 0.39 ns register spread at slow | C1 |
-| Hold buffers | under 10% of cell area | partition 2.1% | C1 |
-| Static IR drop | 1.5% per level | not measured yet | |
-| Flat timing across both levels | setup and hold met | not built yet | |
-| Mutants | 85% of 30, 70% of 20 more | caf_part 93.3% and 90%; caf_top **83.3%** and 80% | `signoff run --only mutants` |
+| Utilization of the top core | 52% at RTL freeze | 52% by construction of the die from the placed areas | T5 |
+| Tap arrival spread | 0.15 ns | 0.001 ns slow and fast, estimated parasitics | T6 |
+| Insertion delay, pin to any register | 5.1 ns | 4.255 ns slow, estimated parasitics | T6 |
+| Skew across the clk domain | 0.7 ns | 0.680 ns slow, 0.671 ns fast, estimated parasitics | T6 |
+| Hold buffers | under 10% of cell area | partition 1.97% routed; top 2.6% after its tree | P7, T6 |
+| Static IR drop | 1.5% per level | partition passes the ir check | P7 |
+| Flat timing across both levels | setup and hold met | not run: needs the routed top | |
+| Mutants | 85% of 30, 70% of 20 more | caf_part passes; caf_top **83.3%** and 75% | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 99.4% lines, 98.9% branches at caf_top | `signoff run --only coverage` |
 
 ## Closed and open
 
-Closed: the specification and its review table, the bit-exact reference
-model with its cases, the RTL of both levels with LANES set from the first
-cell count, the testbench (twelve runs, all passing on the RTL), the
-four-state reset simulation, the partition flow through its clock tree, the
-top flow through placement with its grid, the floorplan and scan check, and
-the early constraint runs of both levels.
+Closed:
+- The specification, its review table, the bit-exact model and its cases,
+  the RTL of both levels (frozen), and the twelve-run testbench, which passes.
+- The four-state reset simulation, coverage at both levels, and mutants at
+  caf_part.
+- The partition flow to GDS: clock tree, global and detailed routing with
+  antenna repair, a timing ECO on extracted parasitics, fill, GDS and its
+  hand-off views (LEF, Liberty per corner in sessions of their own, netlist,
+  SPEF, SDC). At sign-off 23 checks pass, among them slack, electrical,
+  routing, drc, lvs, ir, power, gatesim and equiv.
+- The top flow through its clock tree: the die at 52%, the H-tree stage with
+  four mirrored branches and the top's own branch balanced to the partitions.
 
-Open, each in signoff/pending where sign-off judges it:
-- caf_top setup: the filter's 7 x 16 partial products miss by 3.4 ns after
-  placement; setup repair alone reached -2.96 ns (runs/top_placement.rst).
-- caf_top mutants: 83.3% against the 85% bar; the five survivors change no
-  port value that the interface allows, and better tests are still owed.
-- caf_part routing: the first global route overflowed in the north-east
-  corner under the link pins (runs/part_clock_and_route.rst).
-- The H-tree, routing, GDS and every layout, timing and deck check that needs
-  them, flat timing, the clock-tree reports, the scan flush simulation,
-  coverage (from RTL freeze) and the RTL freeze itself.
+Open, each in signoff/pending with its figure:
+- caf_part clocks: one clock pin has 160.7 ps of slew at typical against
+  150 ps.
+- caf_top routing, GDS and every layout, timing and deck check, and with them
+  flat timing, the scan flush of the final netlists, and the clock reports on
+  extracted parasitics. The scripts exist (`make flat-timing`,
+  `make level-reports`, `make scan-flush`) and ran on test netlists only.
+- The H-tree's layers: the global router has one layer range for every clock
+  net that drives no register, so the top's own inner clock nets share
+  Metal5 and TopMetal1 with the H.
+- caf_top mutants: 83.3% against 85%. The five survivors change no port value
+  that the interface allows; one would be caught by an exact request latency
+  in the specification.
+- A `make signoff` from a clean checkout has not been run through.
 
 ## Tools
 
 The build needs, on PATH: `signoff` (the project's sign-off command, which
-judges every level), Yosys with read_slang, OpenROAD and OpenSTA, Verilator,
-Icarus Verilog, Python 3 with NumPy, GNU make and GNU time, and the IHP SG13G2
-kit in `$PDK_ROOT`.
+judges every level), Yosys with read_slang, OpenROAD and OpenSTA, KLayout,
+Verilator, Icarus Verilog, Python 3 with NumPy, GNU make and GNU time, the
+IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
+`$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Use
 
-    bash .ci/run              # the test command: CI's checks, about 20 minutes
-    make part-place           # caf_part through detailed placement
-    make part-abstract        # its LEF and one Liberty view per corner
-    make top-synth            # caf_top's own logic
+    bash .ci/run              # the test command: CI's checks, about 15 minutes
+    make signoff              # both levels to GDS, signoff at each, own checks
+    make part-gds             # caf_part to GDS
+    make part-views PART_ABSTRACT_FROM=6_final   # its hand-off views
+    make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
     python3 model/make_cases.py   # regenerates tests/cases from the model
 
 `build/` holds every checkpoint. Make it a link to a cache folder to keep it
@@ -79,8 +94,8 @@ out of the checkout.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | model/ | bit-exact reference model, its self-test, the case generator |
 | tb/ | the self-checking top-level testbench |
-| tests/ | generated test cases, the four-state reset simulation |
+| tests/ | generated test cases, the four-state reset simulation, the scan flush |
 | constraints/ | SDC by level and mode |
-| flow/ | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the reports and the floorplan check |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | runs/ | table of runs, records and layout pictures |
