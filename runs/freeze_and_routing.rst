@@ -110,16 +110,17 @@ failed only on what the flow had not yet touched:
   now puts a buffer beside every SRAM pin whose net reaches beyond 40 um
   (218 buffers).
 
-P7 then passed 23 checks at sign-off:
+P7 then passed 23 checks at sign-off. Slack, electrical, routing and drc
+failed only on their stale pending rows, which were then removed:
 
 ::
 
-   PASS  slack        42 of 43 items passed      setup +0.128 ns, hold +0.048 ns
-   PASS  electrical   19 of 20 items passed
-   PASS  drc          3 of 4 items passed        (the rest was a stale pending row)
-   PASS  lvs          12 of 12 items passed
-   FAIL  clocks       8 of 10 items passed
-         slew/func/typ_1p20V_25C: 160.67 ps (at most 150), a_sample[2]$_DFF_P_/CLK
+   FAIL  slack        42 of 43 items passed, 43 s
+           fail pending/*: nothing fails under the pending row caf_part:slack: remove the row
+   FAIL  clocks       8 of 10 items passed, 90 s
+           fail slew/func/typ_1p20V_25C: 160.67 ps (at most 150), a_sample[2]$_DFF_P_/CLK; 1 of 2442 pins over
+   PASS  lvs          12 of 12 items passed, 238 s
+   figures: ... setup_slack_ns=0.12809 hold_slack_ns=0.048156 ...
 
 The flow's own final report showed -0.115 ns where sign-off measured
 +0.128 ns, so the flow is now on the safe side. The clock slew miss is one
