@@ -129,7 +129,7 @@ leaf cluster with a long wire, and it stays pending.
 Top route
 ---------
 
-The first global route of the top after its tree (run on the T6 tree)
+The first global routes of the top after its tree (on a tree built from e8c4e34)
 detoured short filter nets by up to 4 ns with Metal2 and Metal3 at 35% and
 50% of their tracks, and setup read -4.2 ns. At 70% on both the same tree
 read -1.4 ns. Setup repair in the route stage then strung 40 ``rebuffer``
@@ -137,8 +137,56 @@ cells on one filter path and took it from -0.77 to -2.12 ns. Chains of
 rebuffers are removed after repair in the tree stage, but ``remove_buffers``
 crashes inside an open incremental route, so the route stages repair by
 sizing and pin swaps only. T6 reached global route at -0.783 ns with no
-overflow, and detailed routing was running when this record was written.
+overflow. The detailed routing stage (both routes, the antenna rounds and
+the ECO) took 29 minutes on 8 threads and left no violation. The ECO resized
+or added 47 cells, and the final extraction read -0.587 ns at slow with hold
+met.
 
-The partition's floorplan check traced scan chains from the port net and
-stopped there once placement buffered every port; it now starts past the
-port.
+Top sign-off and own checks
+---------------------------
+
+R1 is the first full sign-off run of the top, on the routed T6 database.
+
+::
+
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/slow_1p08V_125C: -0.56259 ns (at least 0), m_axis_tready to
+           u_schedule.u_list_gate.u_cell/GATE; 6 of 9173 endpoints miss, by 1.476 ns in all
+   OPEN  routing      5 of 6 items passed
+           fail shorts: 1 shorts: VDD to VSS on Metal5 at 29.400 1833.025 um
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 180 of 4451 registers' next states differ from the RTL:
+           u_schedule.list[2][0], ...
+
+- The short is the grid's. The Metal1-to-TopMetal1 via stacks of the top
+  grid leave Metal5 pads (DRCFILL) of VDD on the VSS straps of the separate
+  Metal5 grid: 460 of 3,151 such pads overlap a strap. LVS reports the same
+  short at a cell in the north strip.
+- The list registers are still behind their clock gate in the final netlist
+  (traced through the tree to ``u_schedule.u_list_gate``), gatesim runs the
+  bench on that netlist and passes, and equiv passes. Why the rtl check sees
+  different next states is not found yet.
+- Structure first listed 27 constant outputs and 11 unread inputs. They are
+  the reserved zero fields of the candidate and request beats, unused
+  register bits and the ignored AHB address and transfer bits, and are now
+  listed with those reasons. The crossings between clk and hclk got their
+  entries (handshake synchronizers, both reset synchronizers, and the two
+  held words). Both checks passed in a run of their own.
+
+The own checks ran on the final netlists and parasitics:
+
+============================== ============= ============= ==========
+Figure                          Slow          Fast          Target
+============================== ============= ============= ==========
+flat setup WNS, func            -0.587 ns     +1.990 ns     0
+flat hold WNS, func             +0.066 ns     +0.023 ns     0
+tap arrival spread              0.017 ns      0.005 ns      0.15 ns
+insertion, pin to any register  4.073 ns      1.560 ns      5.1 ns
+skew across both levels         0.815 ns      0.216 ns      0.7 ns
+hold buffers, top               2.00%                       10%
+scan flush                      11 of 11 chains pass
+============================== ============= ============= ==========
+
+The flat setup miss is the filter accumulator (a 28-bit add with its enable
+in one cycle). The skew miss comes from the partition registers arriving
+from 3.26 ns while the top's registers arrive up to 4.07 ns at slow.

@@ -229,6 +229,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - not routed
      - 
      - clock tree: tap spread 0.001 ns, skew 0.680 ns, insertion 4.255 ns; top hold buffers 2.6%
+   * - R1
+     - caf_top
+     - 161105c with the route fixes of cabdc90
+     - GDS and full sign-off run
+     - -0.563
+     - -1.5
+     - +0.066
+     - 0
+     - see record
+     - 4,982,984 die
+     - flat -0.587 ns and skew 0.815 ns; one VDD-VSS short from the grid; 180 registers fail rtl
 
 Records
 -------

@@ -79,3 +79,67 @@ load_ff = 20
 module = "part_power"
 text = ["if (total_high[16]) begin"]
 reason = "over 1,024 segments a cell reaches at most 1.5 x 2^30, so no input reaches the saturating clamp (plan, Magnitude and power cells)"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[32]", "m_axis_tdata[33]", "m_axis_tdata[34]", "m_axis_tdata[35]",
+         "m_axis_tdata[36]", "m_axis_tdata[37]", "m_axis_tdata[38]", "m_axis_tdata[39]",
+         "m_axis_tdata[40]", "m_axis_tdata[41]", "m_axis_tdata[42]", "m_axis_tdata[43]",
+         "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+         "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]"]
+reason = "bits 62:60 and 47:32 of a candidate beat are zero (interface, Candidate stream)"
+
+[[allow]]
+what = "constant_output"
+names = ["req_data[0]", "req_data[1]", "req_data[2]", "req_data[3]"]
+reason = "bits 3:0 of a request beat are zero (interface, Window request)"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[24]", "hrdata[26]", "hrdata[28]", "hrdata[29]"]
+reason = "no register holds these bits, and unused bits read 0 (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "haddr[1:0] is ignored, and a transfer is taken on htrans[1] alone (interface, AHB-Lite subordinate)"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has bits 31:24 (interface, Registers)"
+
+# CROSSINGS
+# The plan, Clocking and the interface, Resets: clk and hclk are asynchronous,
+# and every control crossing is a four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from = ["busy", "done_acknowledge", "done_request", "start_acknowledge", "start_request"]
+reason = "handshake levels between clk and hclk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cross_hclk.u_clear.remote_held1"]
+modes = ["func"]
+reason = "the core reset is sampled as data by the hclk side's reset synchronizer, so its clear asserts and releases on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_cross_clk.u_clear.remote_held1"]
+modes = ["func"]
+reason = "the AHB reset is sampled as data by the clk side's reset synchronizer, so its clear asserts and releases on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["result_bulk"]
+to = ["u_ahb.result_bulk"]
+reason = "the result is held on the clk side and taken on hclk only after done_request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold"]
+to = ["settings"]
+reason = "the search parameters are held on the hclk side and taken on clk only after start_request has passed its synchronizer"

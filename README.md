@@ -9,30 +9,32 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_part routed](runs/caf_part_6_final.png)
+![caf_top routed](runs/caf_top_6_final.png)
 
 The design is **not signed off**. The RTL is frozen and the die is fixed at
-2,577.6 x 1,933.2 um. The partition is routed to GDS and passes every
-sign-off check but one clock pin's slew. The top has its scripted H-tree and
-is being taken through routing; its layout, timing and deck checks are not
-measured yet. Figures below are from commit 161105c unless a row says
-otherwise, with the runs named in runs/runs.rst.
+2,577.6 x 1,933.2 um. Both levels are routed to GDS and have had a full
+`signoff run`. The partition passes every check but one clock pin's slew. The
+top misses setup by 0.56 ns on one enable path, has one supply short from its
+grid, and a register-equivalence miss still to be explained. Figures below
+are from the runs P7 and R1 of runs/runs.rst, built from commit 161105c with
+the route-stage fixes of cabdc90.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, caf_part, slow corner | 7.5 ns | setup +0.128 ns, hold +0.048 ns at sign-off | P7, `signoff run` |
-| Core clock, caf_top, slow corner, placed | 7.5 ns (WNS no worse than -0.375 ns when placed) | -0.023 ns with the partition's clock-tree views (T5, 29275c2) | T5 |
-| Core clock, caf_top, after its tree | 7.5 ns | -0.408 ns, estimated parasitics | T6 |
+| Core clock, caf_part, slow corner | 7.5 ns | setup +0.128 ns, hold +0.048 ns at sign-off | P7 |
+| Core clock, caf_top, slow corner, placed | 7.5 ns (WNS no worse than -0.375 ns when placed) | -0.023 ns with the partition's clock-tree views | T5 |
+| Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.563 ns** at sign-off, 6 endpoints; hold met | R1 |
+| Flat timing across both levels | setup and hold met | **-0.587 ns** setup at slow in func; hold, shift and fast met | R1, `make flat-timing` |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles | bench workload run |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
 | Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2 |
 | Utilization of the top core | 52% at RTL freeze | 52% by construction of the die from the placed areas | T5 |
-| Tap arrival spread | 0.15 ns | 0.001 ns slow and fast, estimated parasitics | T6 |
-| Insertion delay, pin to any register | 5.1 ns | 4.255 ns slow, estimated parasitics | T6 |
-| Skew across the clk domain | 0.7 ns | 0.680 ns slow, 0.671 ns fast, estimated parasitics | T6 |
-| Hold buffers | under 10% of cell area | partition 1.97% routed; top 2.6% after its tree | P7, T6 |
-| Static IR drop | 1.5% per level | partition passes the ir check | P7 |
-| Flat timing across both levels | setup and hold met | not run: needs the routed top | |
+| Tap arrival spread | 0.15 ns | 0.017 ns slow, 0.005 ns fast, extracted | R1, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 4.073 ns slow, extracted | R1, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | **0.815 ns** slow, 0.216 ns fast, extracted | R1, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 1.97% partition, 2.00% top | P7, R1, `make level-reports` |
+| Static IR drop | 1.5% per level | both levels pass the ir check | P7, R1 |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | R1, `make scan-flush` |
 | Mutants | 85% of 30, 70% of 20 more | caf_part passes; caf_top **83.3%** and 75% | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.4% lines, 98.9% branches at caf_top | `signoff run --only coverage` |
 
@@ -41,30 +43,39 @@ otherwise, with the runs named in runs/runs.rst.
 Closed:
 - The specification, its review table, the bit-exact model and its cases,
   the RTL of both levels (frozen), and the twelve-run testbench, which passes.
-- The four-state reset simulation, coverage at both levels, and mutants at
-  caf_part.
-- The partition flow to GDS: clock tree, global and detailed routing with
-  antenna repair, a timing ECO on extracted parasitics, fill, GDS and its
-  hand-off views (LEF, Liberty per corner in sessions of their own, netlist,
-  SPEF, SDC). At sign-off 23 checks pass, among them slack, electrical,
-  routing, drc, lvs, ir, power, gatesim and equiv.
-- The top flow through its clock tree: the die at 52%, the H-tree stage with
-  four mirrored branches and the top's own branch balanced to the partitions.
+- The four-state reset simulation, coverage at both levels, mutants at
+  caf_part, and the scan flush of both final netlists.
+- Both levels to GDS: clock trees (the top's scripted H with four mirrored
+  branches and its own branch balanced to the partitions), global and
+  detailed routing with antenna repair, a timing ECO on extracted parasitics,
+  fill, GDS, and the partition's hand-off views (LEF, Liberty per corner in
+  sessions of their own, netlist, SPEF, SDC).
+- caf_part at sign-off: 23 checks pass, among them slack, electrical,
+  routing, drc, lvs, ir, power, gatesim, rtl and equiv.
+- caf_top at sign-off: structure, crossings, electrical, clocks, corners,
+  parasitics, grid, ir, power, gatesim, equiv and antenna pass.
 
 Open, each in signoff/pending with its figure:
 - caf_part clocks: one clock pin has 160.7 ps of slew at typical against
   150 ps.
-- caf_top routing, GDS and every layout, timing and deck check, and with them
-  flat timing, the scan flush of the final netlists, and the clock reports on
-  extracted parasitics. The scripts exist (`make flat-timing`,
-  `make level-reports`, `make scan-flush`) and ran on test netlists only.
+- caf_top slack: -0.563 ns from `m_axis_tready` into the candidate list's
+  clock-gate enable. Flat timing adds the filter accumulator at -0.587 ns.
+- caf_top routing and lvs: the top grid's Metal1-to-TopMetal1 via stacks
+  leave Metal5 pads on the VSS straps of the separate Metal5 grid.
+- caf_top rtl: 180 registers of the candidate list are reported with next
+  states that differ from the RTL, while gatesim and equiv pass on the same
+  netlist. The cause is not found yet.
+- caf_top drc and the record and levels checks (no level has a passing whole
+  run yet).
+- Skew across both levels: 0.815 ns at slow against 0.7 ns.
 - The H-tree's layers: the global router has one layer range for every clock
   net that drives no register, so the top's own inner clock nets share
   Metal5 and TopMetal1 with the H.
 - caf_top mutants: 83.3% against 85%. The five survivors change no port value
   that the interface allows; one would be caught by an exact request latency
   in the specification.
-- A `make signoff` from a clean checkout has not been run through.
+- A `make signoff` from a clean checkout has not been run through in one go;
+  its stages were run one by one.
 
 ## Tools
 
