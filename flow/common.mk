@@ -42,7 +42,14 @@ $(HASH_DIR)/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 # A stamp on a value, such as a file list or a setting: $(call value_stamp,NAME,VALUE)
-value_stamp = $(shell mkdir -p $(HASH_DIR) && (echo '$(2)' | cmp -s - $(HASH_DIR)/$(1).value || echo '$(2)' > $(HASH_DIR)/$(1).value))$(HASH_DIR)/$(1).value
+# It is rewritten only when a target that depends on it is built, so a make
+# of another target with another value leaves it alone.
+value_stamp = $(eval $(call value_rule,$(1),$(2)))$(HASH_DIR)/$(1).value
+define value_rule
+$(HASH_DIR)/$(1).value: FORCE
+	@mkdir -p $$(@D)
+	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
+endef
 
 # Runs one stage with its log, time and peak memory: $(call run,LOG,COMMAND)
 run = mkdir -p $(dir $(1)) && /usr/bin/time -f 'STAGE %e s, %M kB' -o $(1).time $(2) > $(1) 2>&1 \
