@@ -17,59 +17,6 @@ check_antennas
 global_connect
 run_checks {{check_macros 1} check_supplies}
 
-# GRID REPAIR
-# The top grid's via stacks from the Metal1 rails to the TopMetal1 straps put
-# Metal5 pads on the straps of the other supply in the separate Metal5 grid.
-# Each such pad goes with the vias that land on it, so the stack ends at
-# Metal4 there and the strap keeps its other stacks.
-proc metal5_boxes {net} {
-  set boxes {}
-  foreach wire [$net getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal5"} {
-        lappend boxes $box
-      }
-    }
-  }
-  return $boxes
-}
-
-proc overlap {a b} {
-  return [expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}]
-}
-
-set pads_removed 0
-set vias_removed 0
-foreach {name other_name} {VDD VSS VSS VDD} {
-  set net [$block findNet $name]
-  set straps [metal5_boxes [$block findNet $other_name]]
-  foreach pad [metal5_boxes $net] {
-    if {[$pad getWireShapeType] ne "DRCFILL"} continue
-    set hit 0
-    foreach strap $straps {
-      if {[overlap $pad $strap]} {
-        set hit 1
-        break
-      }
-    }
-    if {!$hit} continue
-    foreach wire [$net getSWires] {
-      foreach box [$wire getWires] {
-        if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-        set via [$box getBlockVia]
-        if {"Metal5" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
-        if {[overlap $box $pad]} {
-          odb::dbSBox_destroy $box
-          incr vias_removed
-        }
-      }
-    }
-    odb::dbSBox_destroy $pad
-    incr pads_removed
-  }
-}
-puts "grid repair: $pads_removed Metal5 pads and $vias_removed vias removed"
-
 # OUTPUTS
 # Written ahead of the extraction, which drops the router's patches.
 write_db $::env(OUTPUT_DB)
