@@ -27,6 +27,7 @@ outlines = []
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
         outlines.append(cell.name)
 # A cell met again in a later file (a partition's copy of a standard cell)
 # keeps its first layout instead of doubling its shapes.
