@@ -161,7 +161,11 @@ R1 is the first full sign-off run of the top, on the routed T6 database.
 - The short is the grid's. The Metal1-to-TopMetal1 via stacks of the top
   grid leave Metal5 pads (DRCFILL) of VDD on the VSS straps of the separate
   Metal5 grid: 460 of 3,151 such pads overlap a strap. LVS reports the same
-  short at a cell in the north strip.
+  short at a cell in the north strip. Removing those pads and their 920 vias
+  in the final stage (run R2) cleared routing, but cut 1,387 cells off VDD
+  (grid and lvs opens, 30.9% drop on VSS at ir), so that repair was taken
+  out again. The grid stage has to keep the stacks off the other supply's
+  straps.
 - The list registers are still behind their clock gate in the final netlist
   (traced through the tree to ``u_schedule.u_list_gate``), gatesim runs the
   bench on that netlist and passes, and equiv passes. Why the rtl check sees
@@ -190,3 +194,11 @@ scan flush                      11 of 11 chains pass
 The flat setup miss is the filter accumulator (a 28-bit add with its enable
 in one cycle). The skew miss comes from the partition registers arriving
 from 3.26 ns while the top's registers arrive up to 4.07 ns at slow.
+
+The drc check of R1 did not finish: the run was stopped when the grid repair
+was tried, and the drc run of its own on the restored GDS was still running
+when this record was written.
+
+Up to this record the repository also held a ``build`` link, so every CI run
+reused the build folder it pointed to. The link is no longer committed, and
+a CI run from a clean clone now starts from an empty build folder.

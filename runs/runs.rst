@@ -240,6 +240,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - see record
      - 4,982,984 die
      - flat -0.587 ns and skew 0.815 ns; one VDD-VSS short from the grid; 180 registers fail rtl
+   * - R2
+     - caf_top
+     - 030b191
+     - final stage with grid repair, sign-off run
+     - -0.563
+     - -1.5
+     - +0.066
+     - 0
+     - stopped
+     - 
+     - short gone, 1,387 cells cut off VDD: repair taken out (1ef2831)
 
 Records
 -------

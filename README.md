@@ -65,7 +65,7 @@ Open, each in signoff/pending with its figure:
 - caf_top rtl: 180 registers of the candidate list are reported with next
   states that differ from the RTL, while gatesim and equiv pass on the same
   netlist. The cause is not found yet.
-- caf_top drc and the record and levels checks (no level has a passing whole
+- caf_top drc (not measured yet), and the record and levels checks (no level has a passing whole
   run yet).
 - Skew across both levels: 0.815 ns at slow against 0.7 ns.
 - The H-tree's layers: the global router has one layer range for every clock
