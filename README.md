@@ -22,7 +22,7 @@ the route-stage fixes of cabdc90.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, caf_part, slow corner | 7.5 ns | setup +0.128 ns, hold +0.048 ns at sign-off | P7 |
-| Core clock, caf_top, slow corner, placed | 7.5 ns (WNS no worse than -0.375 ns when placed) | -0.023 ns with the partition's clock-tree views | T5 |
+| Core clock, placed, slow corner | 7.5 ns (WNS no worse than -0.375 ns when placed) | caf_part +0.74 ns (P7); caf_top -0.229 ns with the partition's final views (T6) | P7, T6 |
 | Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.563 ns** at sign-off, 6 endpoints; hold met | R1 |
 | Flat timing across both levels | setup and hold met | **-0.587 ns** setup at slow in func; hold, shift and fast met | R1, `make flat-timing` |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles | bench workload run |
