@@ -40,7 +40,28 @@ yosys proc
 setattr -set keep 1 a:keep %ci1 t:*dff* %i
 
 # GENERIC SYNTHESIS
-synth -flatten -top $top -run :fine -extra-map +/choices/kogge-stone.v
+# The coarse steps of synth, written out so that memory inference keeps one
+# register word for each array entry (-nowiden). Merged into wide words, two
+# entries of an array such as the schedule's candidate list share one register
+# name, and the netlist's register names no longer follow the RTL's.
+synth -flatten -top $top -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $top -run fine:check
 chformal -remove
 delete {t:$print}
