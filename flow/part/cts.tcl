@@ -162,6 +162,49 @@ foreach iterm $sram_clock_pins {
   puts [format "%s/A_CLK from %s on %s, target %.3f ns, off by %.3f ns" [$sram getName] [$buffer getName] \
     [$parent getName] [expr {$target * 1e9}] [expr {$best_error * 1e9}]]
 }
+# STRAY SINKS
+# The tree builder leaves a few registers on the nets that feed its leaf
+# buffers. Such a net runs across a whole cluster of leaves, and a register
+# at its end saw 161 ps of clock slew at typical (limit 150 ps). The
+# registers of each such net move behind a buffer of their own at their
+# centre, which also puts them one buffer deeper, as deep as their neighbours.
+set stray_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      incr buffers
+    } elseif {[string match sg13g2_*df* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {$buffers && [llength $registers]} {
+    lappend stray_nets $net $registers
+  }
+}
+estimate_parasitics -placement
+set stray_count 0
+foreach {net registers} $stray_nets {
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+    -location [list [expr {$x / [llength $registers] / double([$block getDefUnits])}] \
+      [expr {$y / [llength $registers] / double([$block getDefUnits])}]] \
+    -buffer_name clkbuf_stray_$stray_count -net_name clknet_stray_$stray_count
+  [[lindex $registers 0] getNet] setSigType CLOCK
+  incr stray_count
+}
+puts "stray sinks: $stray_count clock nets that also feed leaf buffers got a buffer for their registers"
 detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
