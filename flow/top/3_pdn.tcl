@@ -78,8 +78,14 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # The Metal5 straps form a grid of their own: in one grid with the rails,
 # the generator takes the rails between two parallel straps for unconnected.
+# The top grid's via stacks from the rails to TopMetal1 leave a Metal5 pad on
+# every rail under a TopMetal1 strap, so each Metal5 strap lies centred on a
+# rail of its own net: VSS rails lie on even row edges, VDD rails on odd ones
+# (rows are 3.78 um high from the core's edge at 7.56 um), a strap pair spans
+# two adjacent rails (2.2 um wide, 1.58 um apart, centres 3.78 um apart), and
+# the pitch is twelve rows. The other net's pads then stay 2.4 um clear.
 define_pdn_grid -name top_metal5 -voltage_domains CORE
-add_pdn_stripe -grid top_metal5 -layer Metal5 -width 2.2 -spacing 4.0 -pitch 45.36 -offset 10.0
+add_pdn_stripe -grid top_metal5 -layer Metal5 -width 2.2 -spacing 1.58 -pitch 45.36 -offset 7.56
 add_pdn_stripe -grid top_metal5 -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid top_metal5 -layers {Metal5 TopMetal1}
 
@@ -175,6 +181,40 @@ foreach net {VDD VSS} {
   }
 }
 puts "TopMetal2 landings on the partitions: $landings"
+
+# Metal5 of VDD and of VSS, straps and via-stack pads alike, at least the
+# layer's minimum spacing apart, so that no grid puts a pad of one supply on
+# a strap of the other.
+set metal5 [$tech findLayer Metal5]
+set metal5_space [$metal5 getSpacing]
+set metal5_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $metal5} {
+        lappend metal5_boxes [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax] $net]
+      }
+    }
+  }
+}
+set metal5_boxes [lsort -integer -index 0 $metal5_boxes]
+set supply_clashes {}
+set open_boxes {}
+foreach box $metal5_boxes {
+  lassign $box y0 y1 x0 x1 net
+  set still {}
+  foreach other $open_boxes {
+    lassign $other oy0 oy1 ox0 ox1 onet
+    if {$oy1 + $metal5_space <= $y0} continue
+    lappend still $other
+    if {$onet ne $net && $ox0 < $x1 + $metal5_space && $x0 < $ox1 + $metal5_space} {
+      lappend supply_clashes [format "%s (%.3f %.3f) near %s (%.3f %.3f)" $net [um $x0] [um $y0] $onet [um $ox0] [um $oy0]]
+    }
+  }
+  lappend still $box
+  set open_boxes $still
+}
+puts "Metal5 supply shapes closer than [um $metal5_space] um to the other supply: [llength $supply_clashes] [lrange $supply_clashes 0 4]"
 puts "top shapes below TopMetal2 over the partitions or the keep-out: [llength $crossings] [lrange [lsort -unique $crossings] 0 9]"
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -182,6 +222,9 @@ check_power_grid -net VSS
 write_db $::env(OUTPUT_DB)
 if {[llength $loose]} {
   error "[llength $loose] supply pins are not connected"
+}
+if {[llength $supply_clashes]} {
+  error "[llength $supply_clashes] Metal5 shapes of one supply within spacing of the other"
 }
 if {[llength $crossings]} {
   error "[llength $crossings] top supply shapes below TopMetal2 over the partitions or the keep-out"
