@@ -67,26 +67,35 @@ module top_schedule (
   // LIST REGISTERS
   // One shift register takes the eight beats in and later shifts them out to
   // m_axis, so entry 0 is the best entry and then the head of the stream.
+  // The clock gate opens on registered terms only: while a window's list
+  // lands, and while the stream is valid. m_axis_tready arrives half a cycle
+  // late and selects the shift at the registers' inputs, because the gate's
+  // latch takes its clock well ahead of the registers (its enable missed
+  // setup by 0.56 ns at the slow corner with tready in it).
   logic                 list_shift;
+  logic                 list_clock_on;
   logic                 list_clk;
   caf_pkg::entry_t      list [8];
   logic                 handshake;
 
   assign handshake = m_axis_tvalid & m_axis_tready;
   assign list_shift = ((state == WINDOW) & land_valid) | handshake;
+  assign list_clock_on = ((state == WINDOW) & land_valid) | m_axis_tvalid;
 
   caf_clock_gate u_list_gate (
     .clk       (clk),
-    .enable    (list_shift),
+    .enable    (list_clock_on),
     .scan_en   (scan_en),
     .gated_clk (list_clk)
   );
 
   always_ff @(posedge list_clk) begin
-    for (int i = 0; i < 7; i++) begin
-      list[i] <= list[i+1];
+    if (list_shift) begin
+      for (int i = 0; i < 7; i++) begin
+        list[i] <= list[i+1];
+      end
+      list[7] <= land_data;
     end
-    list[7] <= land_data;
   end
 
   // CANDIDATE STREAM
