@@ -138,7 +138,17 @@ module top_filter (
   logic signed [20:0]             product_1 [4];
   logic signed [19:0]             product_2 [4];
   logic signed [PRODUCT_BITS-1:0] product [4];
-  logic signed [PRODUCT_BITS-1:0] accumulator [4];
+
+  // The accumulator is kept as a low half, a high half and the low half's
+  // last carry, which reaches the high half one cycle later. Its value is
+  // high * 2^14 + carry * 2^14 + low, so each add spans 14 bits instead of 28
+  // (the full-width add missed setup by 0.27 ns at the slow corner). The
+  // rounding constant 2^14 is the high half's 1.
+  localparam int LOW_BITS = 14;
+  localparam int HIGH_BITS = PRODUCT_BITS - LOW_BITS;
+  logic [LOW_BITS-1:0]  accumulator_low [4];
+  logic [HIGH_BITS-1:0] accumulator_high [4];
+  logic                 accumulator_carry [4];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     // Each lane has its own copy of the coefficient, so that one register
@@ -157,13 +167,21 @@ module top_filter (
                      + (PRODUCT_BITS'(product_1[lane]) <<< 4)
                      + PRODUCT_BITS'(product_0[lane]);
       if (stage[5]) begin
-        accumulator[lane] <= product[lane] + PRODUCT_BITS'(16384);
+        accumulator_low[lane] <= product[lane][LOW_BITS-1:0];
+        accumulator_high[lane] <= product[lane][PRODUCT_BITS-1:LOW_BITS] + HIGH_BITS'(1);
+        accumulator_carry[lane] <= 1'b0;
       end else if (stage[6] | stage[7] | stage[8]) begin
-        accumulator[lane] <= accumulator[lane] + product[lane];
+        {accumulator_carry[lane], accumulator_low[lane]} <= {1'b0, accumulator_low[lane]}
+                                                          + {1'b0, product[lane][LOW_BITS-1:0]};
+        accumulator_high[lane] <= accumulator_high[lane] + product[lane][PRODUCT_BITS-1:LOW_BITS]
+                                + HIGH_BITS'(accumulator_carry[lane]);
       end
     end
 
-    assign branch_data[12*lane +: 12] = accumulator[lane][26:15];
+    // Sum bits 26 to 15 are high-half bits 12 to 1, once the last carry is in.
+    logic [HIGH_BITS-1:0] accumulator_top;
+    assign accumulator_top = accumulator_high[lane] + HIGH_BITS'(accumulator_carry[lane]);
+    assign branch_data[12*lane +: 12] = accumulator_top[12:1];
   end
 
   assign branch_valid = stage[9];
