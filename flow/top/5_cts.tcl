@@ -473,8 +473,10 @@ estimate_parasitics -placement
 
 # The tree leaves the registers' arrivals spread over more than a nanosecond.
 # Leaf nets whose registers arrive more than pad_window ahead of the latest
-# get a buffer ahead of their registers, round by round.
-set pad_window 0.55
+# get a buffer ahead of their registers, round by round. With 0.55 ns the
+# routed top registers spread over 0.64 ns and, with the partitions' own
+# 0.54 ns, the clk domain over 0.815 ns at the slow corner (limit 0.7 ns).
+set pad_window 0.35
 set pad_buffers {}
 proc leaf_arrivals {corner} {
   set leaves {}
