@@ -88,7 +88,10 @@ Bits   Field           Meaning
 
 The capture controller delays channel B by ``bulk_delay`` pairs against
 channel A and marks the first pair of the new window with ``s_axis_tuser``.
-The request is sent within 2,600 cycles of the last pair of a dwell.
+The request rises 2,288 cycles after the last pair of a dwell, for every
+window: the path from the filter to the request register runs on a fixed
+schedule (plan, Request latency), and the capture controller may prefetch up
+to 2,600 cycles.
 
 Candidate stream
 ----------------

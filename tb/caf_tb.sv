@@ -36,6 +36,7 @@ module caf_tb;
   localparam real RST_N_MIN = 80.0;
   localparam real HRESETN_MIN = 40.0;
   localparam int  REQUEST_LIMIT = 2600;  // cycles from the last pair of a dwell to the next request
+  localparam int  REQUEST_CYCLES = 2288; // the fixed request latency that the interface states
 
   // DESIGN PORTS
   logic        clk;
@@ -604,6 +605,9 @@ module caf_tb;
           if (k > 0 && search_last_pair[s][k - 1] >= 0 && cycle - 1 - search_last_pair[s][k - 1] > REQUEST_LIMIT) begin
             fail($sformatf("request %0d of %s rose %0d cycles after the last pair of its dwell", k,
                            case_name[search_slot[s]], cycle - 1 - search_last_pair[s][k - 1]));
+          end else if (k > 0 && search_last_pair[s][k - 1] >= 0 && cycle - 1 - search_last_pair[s][k - 1] != REQUEST_CYCLES) begin
+            fail($sformatf("request %0d of %s rose %0d cycles after the last pair of its dwell, not %0d", k,
+                           case_name[search_slot[s]], cycle - 1 - search_last_pair[s][k - 1], REQUEST_CYCLES));
           end
           search_req_seen[s]++;
         end
