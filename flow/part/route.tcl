@@ -76,6 +76,80 @@ proc cell_state {} {
   return $state
 }
 
+# Legalizes the cells that are new or resized since cells_before, with every
+# other cell held, and drops the wires of every net on a cell that changed.
+proc legalize_changed {cells_before} {
+  set unchanged {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set cells_after [cell_state]
+  set changed 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $changed
+}
+
+# Drivers of the pins that the checks report over a capacitance or slew
+# limit, at either corner. A slew miss at an input pin counts against the
+# driver of its net.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      error "no driver for the limit miss at $pin_name"
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# The next larger cell of the same function: sg13g2_buf_1 to sg13g2_buf_2.
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $family](\\d+)\$" [$candidate getName] -> other] &&
+          $other > $size && $other < $best_size && [$candidate getName] ni $::dont_use} {
+        set best $candidate
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
 if {$step eq "global"} {
   # PORT DIODES
   # The abstract carries no antenna values, so the top's wires to the pins
@@ -178,32 +252,7 @@ if {$step eq "detail"} {
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  set cells_after [cell_state]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  set changed [legalize_changed $cells_before]
   puts "timing eco: $changed cells new, resized or moved"
   global_route -end_incremental -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -212,6 +261,46 @@ if {$step eq "detail"} {
   set violations [detailed_route_num_drvs]
   set antennas [route_antennas]
   puts "detailed route: $violations routing and $antennas antenna violations"
+
+  # ELECTRICAL ECO
+  # Repair runs on estimated wires. Once the wires are extracted, a driver
+  # can still be over its capacitance or slew limit (a buffer on a 700 um
+  # wire to an SRAM data pin had 311 fF against 300 at the slow corner).
+  # Each such driver is upsized within its family, only it moves, and its
+  # nets are routed again.
+  for {set round 1} {$round <= 2} {incr round} {
+    write_db $part_dir/6_route_check.odb
+    set ::env(EXTRACT_DB) $part_dir/6_route_check.odb
+    set ::env(EXTRACT_OUT) $part_dir/6_route_check
+    exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $part_dir/6_route_check_slow.spef
+    read_spef -corner fast $part_dir/6_route_check_fast.spef
+    set drivers [electrical_violators]
+    puts "electrical eco $round: [llength $drivers] drivers over a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
+    if {![llength $drivers]} break
+    remove_fillers
+    set cells_before [cell_state]
+    global_route -start_incremental
+    foreach inst $drivers {
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger eq ""} {
+        error "no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+      }
+      puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
+      $inst swapMaster $bigger
+    }
+    legalize_changed $cells_before
+    global_route -end_incremental -allow_congestion
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $part_dir/6_route_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [route_antennas]
+    puts "detailed route: $violations routing and $antennas antenna violations"
+  }
+  if {[llength $drivers]} {
+    error "[llength $drivers] drivers still over a capacitance or slew limit after the electrical ECO"
+  }
   global_connect
   run_checks {check_supplies}
 
