@@ -92,6 +92,57 @@ proc route_antennas {} {
   return [check_antennas]
 }
 
+# Drivers of the pins that the checks report over a capacitance or slew
+# limit, at either corner. A slew miss at an input pin counts against the
+# driver of its net. Ports, clock nets and held cells are reported and left.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} {
+      puts "  $pin_name: a port, left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pins] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      puts "  $pin_name: its net has no cell driver, left as it is"
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[$net getSigType] eq "CLOCK" || [$driver isDoNotTouch]} {
+      puts "  $pin_name: on a clock net or a held cell ([$driver getName]), left as it is"
+      continue
+    }
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+
+# The next larger cell of the same function: sg13g2_buf_1 to sg13g2_buf_2.
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> family size]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^[string map {. \\.} $family](\\d+)\$" [$candidate getName] -> other] &&
+          $other > $size && $other < $best_size && [$candidate getName] ni $::dont_use} {
+        set best $candidate
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
 if {$step eq "global"} {
   # PARTITION EDGE DIODES
   # The partitions' abstracts carry no antenna values, so a long top wire from
@@ -234,6 +285,65 @@ if {$step eq "detail"} {
   set violations [detailed_route_num_drvs]
   set antennas [route_antennas]
   puts "detailed route: $violations routing and $antennas antenna violations"
+
+  # ELECTRICAL ECO
+  # Repair runs on estimated wires. Once the wires are extracted, a driver
+  # can still be over its capacitance or slew limit. Each such driver is
+  # upsized within its family, only it moves, and its nets are routed again.
+  for {set round 1} {$round <= 2} {incr round} {
+    write_db $output_dir/6_route_check.odb
+    set ::env(EXTRACT_DB) $output_dir/6_route_check.odb
+    set ::env(EXTRACT_OUT) $output_dir/6_route_check
+    exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $output_dir/6_route_check_slow.spef
+    read_spef -corner fast $output_dir/6_route_check_fast.spef
+    set drivers [electrical_violators]
+    puts "electrical eco $round: [llength $drivers] drivers over a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
+    if {![llength $drivers]} break
+    remove_fillers
+    set cells_before [cell_state]
+    global_route -start_incremental
+    foreach inst $drivers {
+      set bigger [next_size [$inst getMaster]]
+      if {$bigger eq ""} {
+        puts "  [$inst getName]: no larger cell than [[$inst getMaster] getName]"
+        continue
+      }
+      puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
+      $inst swapMaster $bigger
+    }
+    set unchanged {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+          [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend unchanged $inst
+      }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+      $inst setPlacementStatus PLACED
+    }
+    set cells_after [cell_state]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    route_detail
+    set violations [detailed_route_num_drvs]
+    set antennas [route_antennas]
+    puts "detailed route: $violations routing and $antennas antenna violations"
+  }
   global_connect
   run_checks {check_supplies}
 
