@@ -717,7 +717,12 @@ proc report_slack {title} {
 report_slack "after tree"
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.05
+# Setup repair aims 0.4 ns above the limit. The routed and extracted top lost
+# 0.72 ns against this stage's placement estimate (from +0.04 to -0.68 ns in
+# the FFT's second-stage adders), and the route step's timing ECO, which only
+# resizes, won back 0.45 ns of it.
+set setup_margin 0.4
+repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains
 report_slack "after setup repair"
 repair_timing -hold -hold_margin 0.03
@@ -728,7 +733,7 @@ report_slack "after hold repair"
 detailed_placement
 estimate_parasitics -placement
 report_slack "legalized"
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03
 detailed_placement
