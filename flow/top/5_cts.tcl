@@ -471,6 +471,107 @@ proc legalize {} {
 legalize
 estimate_parasitics -placement
 
+# LONG LEAVES
+# Legalizing the tree moves some of its buffers far from where the builder
+# put them (182 by more than 20 um, one by 458 um), which leaves leaf nets
+# that run far from their driver to their registers: one leaf buffer stood
+# 800 um from its eight registers, which saw 165 ps of clock slew at typical
+# against 150. Where the sinks of such a net (registers and the padding
+# buffers in front of them) lie together, they all move behind a new buffer
+# at their centre. Where they lie apart, they are split along the longer
+# side, and the half away from the driver gets a buffer of its own at its
+# centre. Rounds go on until every such net, driver included, spans at most
+# leaf_span um (width plus height of its box).
+set leaf_span 150.0
+proc long_leaves {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+    set sinks {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_*df* [[$inst getMaster] getName]] ||
+          [string match clkbuf_pad_* [$inst getName]] || [string match clkbuf_split_* [$inst getName]]} {
+        lappend sinks $iterm
+      } else {
+        incr others
+      }
+    }
+    if {$others || [llength $sinks] < 2} continue
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set dy [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    lassign [[$net getFirstOutput] getAvgXY] ok driver_x driver_y
+    lappend xs $driver_x
+    lappend ys $driver_y
+    set reach [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$dx + $dy > $::leaf_span} {
+      lappend found $net $sinks [expr {$dx >= $dy ? 1 : 2}]
+    } elseif {$reach > $::leaf_span} {
+      lappend found $net $sinks 0
+    }
+  }
+  return $found
+}
+
+set split_buffers {}
+for {set round 0} {$round < 6} {incr round} {
+  set long [long_leaves]
+  puts "long leaves $round: [expr {[llength $long] / 3}] register nets over $leaf_span um"
+  if {![llength $long]} break
+  foreach {net sinks axis} $long {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set placed {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend placed [list $iterm $x $y]
+    }
+    if {$axis == 0} {
+      # compact sinks far from their driver: all of them behind one buffer
+      set halves [list $placed]
+    } else {
+      set placed [lsort -integer -index $axis $placed]
+      set half [expr {[llength $placed] / 2}]
+      set halves [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]]
+    }
+    set groups {}
+    foreach group $halves {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        incr sum_x [lindex $entry 1]
+        incr sum_y [lindex $entry 2]
+      }
+      set cx [expr {$sum_x / [llength $group]}]
+      set cy [expr {$sum_y / [llength $group]}]
+      lappend groups [list $group $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+    }
+    set far [lindex [lsort -real -index 3 $groups] end]
+    lassign $far group cx cy
+    set pins [lmap entry $group {get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
+    set count [llength $split_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $pins \
+      -location [list [um $cx] [um $cy]] -buffer_name clkbuf_split_$count -net_name clknet_split_$count
+    set inserted [[[lindex $group 0 0] getNet] getFirstOutput]
+    [$inserted getNet] setSigType CLOCK
+    lappend split_buffers [$inserted getInst]
+  }
+  estimate_parasitics -placement
+}
+puts "long leaves: [llength $split_buffers] buffers split far registers off their leaf nets"
+legalize
+estimate_parasitics -placement
+
 # The tree leaves the registers' arrivals spread over more than a nanosecond.
 # Leaf nets whose registers arrive more than pad_window ahead of the latest
 # get a buffer ahead of their registers, round by round. With 0.55 ns the
