@@ -152,22 +152,25 @@ proc bus {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
+# Pins are 0.2 x 0.8 um, 0.16 um2, over the kit's minimum area of 0.144 um2
+# on Metal2 and Metal3, which an unread pin with no wire must meet alone
+# (at 0.2 x 0.6 um, the eleven unread inputs broke M2.d).
 proc place_row {names layer edge start pitch} {
   set position $start
   foreach name $names {
     switch $edge {
       west {
-        place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size {0.6 0.2} \
+        place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size {0.8 0.2} \
           -force_to_die_boundary
         set position [expr {$position - $pitch}]
       }
       north {
-        place_pin -pin_name $name -layer $layer -location [list $position $::die_height] -pin_size {0.2 0.6} \
+        place_pin -pin_name $name -layer $layer -location [list $position $::die_height] -pin_size {0.2 0.8} \
           -force_to_die_boundary
         set position [expr {$position + $pitch}]
       }
       south {
-        place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size {0.2 0.6} \
+        place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size {0.2 0.8} \
           -force_to_die_boundary
         set position [expr {$position + $pitch}]
       }

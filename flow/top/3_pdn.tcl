@@ -78,14 +78,16 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # The Metal5 straps form a grid of their own: in one grid with the rails,
 # the generator takes the rails between two parallel straps for unconnected.
-# The top grid's via stacks from the rails to TopMetal1 leave a Metal5 pad on
-# every rail under a TopMetal1 strap, so each Metal5 strap lies centred on a
-# rail of its own net: VSS rails lie on even row edges, VDD rails on odd ones
-# (rows are 3.78 um high from the core's edge at 7.56 um), a strap pair spans
-# two adjacent rails (2.2 um wide, 1.58 um apart, centres 3.78 um apart), and
-# the pitch is twelve rows. The other net's pads then stay 2.4 um clear.
+# The top grid's via stacks from the rails to TopMetal1 leave a Metal5 pad
+# (0.62 um high) and a TopVia1 row on every rail under a TopMetal1 strap, so
+# each Metal5 strap lies midway between two rails (rows are 3.78 um high from
+# the core's edge at 7.56 um): 2.2 um wide, 1.58 um apart, centres 3.78 um
+# apart, at a pitch of twelve rows. The pads then stay 0.48 um clear of every
+# strap. On a rail a strap of the other net shorted to the pads, and one of
+# its own net put its TopVia1 array over the stack's TopVia1 row (994 TV1.a
+# and 46 TV1.b errors).
 define_pdn_grid -name top_metal5 -voltage_domains CORE
-add_pdn_stripe -grid top_metal5 -layer Metal5 -width 2.2 -spacing 1.58 -pitch 45.36 -offset 7.56
+add_pdn_stripe -grid top_metal5 -layer Metal5 -width 2.2 -spacing 1.58 -pitch 45.36 -offset 9.45
 add_pdn_stripe -grid top_metal5 -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid top_metal5 -layers {Metal5 TopMetal1}
 
@@ -215,6 +217,45 @@ foreach box $metal5_boxes {
   set open_boxes $still
 }
 puts "Metal5 supply shapes closer than [um $metal5_space] um to the other supply: [llength $supply_clashes] [lrange $supply_clashes 0 4]"
+
+# No two supply vias of one cut layer overlap: where two grids' via arrays
+# meet, their cuts merge and break the cut width and spacing rules.
+set via_boxes [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} continue
+      set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+      set cut_layer ""
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "CUT"} {
+          set cut_layer [[$box getTechLayer] getName]
+        }
+      }
+      dict lappend via_boxes $cut_layer [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax] $net]
+    }
+  }
+}
+set via_clashes {}
+dict for {cut_layer boxes} $via_boxes {
+  set open_boxes {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box y0 y1 x0 x1 net
+    set still {}
+    foreach other $open_boxes {
+      lassign $other oy0 oy1 ox0 ox1 onet
+      if {$oy1 <= $y0} continue
+      lappend still $other
+      if {$ox0 < $x1 && $x0 < $ox1} {
+        lappend via_clashes [format "%s %s (%.3f %.3f) over %s (%.3f %.3f)" $cut_layer $net [um $x0] [um $y0] \
+          $onet [um $ox0] [um $oy0]]
+      }
+    }
+    lappend still $box
+    set open_boxes $still
+  }
+}
+puts "supply vias of one cut layer that overlap: [llength $via_clashes] [lrange $via_clashes 0 4]"
 puts "top shapes below TopMetal2 over the partitions or the keep-out: [llength $crossings] [lrange [lsort -unique $crossings] 0 9]"
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -222,6 +263,9 @@ check_power_grid -net VSS
 write_db $::env(OUTPUT_DB)
 if {[llength $loose]} {
   error "[llength $loose] supply pins are not connected"
+}
+if {[llength $via_clashes]} {
+  error "[llength $via_clashes] supply vias overlap another of their cut layer"
 }
 if {[llength $supply_clashes]} {
   error "[llength $supply_clashes] Metal5 shapes of one supply within spacing of the other"
