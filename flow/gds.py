@@ -11,9 +11,17 @@ technology.load(KLAYOUT_TECH + "/sg13g2.lyt")
 options = technology.load_layout_options
 config = options.lefdef_config
 config.map_file = KLAYOUT_TECH + "/sg13g2.map"
-# LEF paths are given whole, because the technology's own list counts from
-# the DEF's folder and a miss there only drops the vias with a warning.
-config.lef_files = lefs.split()
+# LEF paths are made whole, because the reader counts a relative path from
+# the DEF's folder, and a LEF it does not find only costs a warning: the
+# partition then had no size, and its rotated and mirrored instances were
+# placed by their origin alone, over u_part0 and the spine.
+import os
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+missing = [path for path in lef_paths if not os.path.isfile(path)]
+if missing:
+    print(f"ERROR: LEF files not found: {' '.join(missing)}")
+    sys.exit(1)
+config.lef_files = lef_paths
 config.read_lef_with_def = False
 options.lefdef_config = config
 
@@ -52,6 +60,32 @@ for cell in result.top_cells():
     if cell.name != top:
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
+# Every macro whose layout starts at its origin must stand where the DEF puts
+# it: the lower left corner of its placed box is the DEF's location, in every
+# orientation.
+units = 1000
+placements = {}
+with open(def_file) as text:
+    for line in text:
+        fields = line.split()
+        if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = int(fields[3])
+        if len(fields) >= 9 and fields[0] == "-" and fields[3] == "+" and fields[4] in ("FIXED", "PLACED"):
+            placements.setdefault(fields[2], []).append((int(fields[6]) / units, int(fields[7]) / units))
+checked = 0
+for inst in result.cell(top).each_inst():
+    name = inst.cell.name
+    if name.startswith("sg13g2_") or name.startswith("VIA_") or name not in placements:
+        continue
+    cell_box = inst.cell.dbbox()
+    if abs(cell_box.left) > 0.001 or abs(cell_box.bottom) > 0.001:
+        continue
+    box = inst.dbbox()
+    if not any(abs(box.left - x) < 0.001 and abs(box.bottom - y) < 0.001 for x, y in placements[name]):
+        print(f"ERROR: an instance of {name} lies at ({box.left:.3f}, {box.bottom:.3f}), where the DEF places none")
+        errors += 1
+    checked += 1
+print(f"{checked} macro instances checked against the DEF's locations")
 if errors:
     sys.exit(1)
 result.write(out)
