@@ -75,6 +75,11 @@ signoff-part:
 signoff-top:
 	signoff run signoff/caf_top.toml --out $(SIGNOFF_OUT)/caf_top
 
-signoff-own: ci-reset scan-flush level-reports flat-timing
+# Each own check is a prerequisite of its own, so that make -k runs all of
+# them when one fails.
+.PHONY: floorplan-final
+signoff-own: ci-reset scan-flush level-reports flat-timing floorplan-final
+
+floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
 	LEVEL=caf_top ODB=$(BUILD)/caf_top/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl

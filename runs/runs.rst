@@ -251,6 +251,61 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - stopped
      - 
      - short gone, 1,387 cells cut off VDD: repair taken out (1ef2831)
+   * - P8
+     - caf_part
+     - 86857e0
+     - GDS and full sign-off run
+     - +0.299
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 906,990 die
+     - clocks pass after the stray-sink buffers; one buffer at 311 fF (limit 300)
+   * - P9
+     - caf_part
+     - f8ed2f2
+     - GDS and full sign-off run
+     - +0.299
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 906,990 die
+     - electrical ECO upsized that buffer; SIGNOFF PASS (run again on d6af673)
+   * - R3
+     - caf_top
+     - 510ad3c, partition P8
+     - GDS and full sign-off run
+     - -0.111
+     - -0.111
+     - +0.057
+     - 0
+     - 1,051
+     - 4,982,984 die
+     - grid short, rtl and lvs fixed; TopVia1 overlaps and pin areas in drc; 20 clock pins over 150 ps
+   * - R4
+     - caf_top
+     - fe21421, partition P9
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - 
+     - electrical ECO upsized one scan-enable buffer; superseded by R5
+   * - R5
+     - caf_top
+     - d6af673, partition P9
+     - GDS and full sign-off run
+     - -0.130
+     - -0.690
+     - +0.053
+     - 0
+     - 0
+     - 4,982,984 die
+     - lvs, routing, rtl, clocks and levels pass; two capacitance limits; flat -0.305 ns, skew 0.561 ns
 
 Records
 -------
@@ -262,3 +317,4 @@ Records
    top_placement
    part_clock_and_route
    freeze_and_routing
+   closure

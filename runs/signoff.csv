@@ -13,3 +13,18 @@ caf_part,setup_slack_ns,0.299003
 caf_part,synth_cells,18455
 caf_part,timed_endpoints,10604
 caf_part,wire_length_um,875907
+caf_top,bench_pair_interval_cycles,5
+caf_top,bench_request_latency_cycles,2288
+caf_top,cell_area_um2,596803
+caf_top,core_area_um2,4.90307e+06
+caf_top,die_area_um2,4.98302e+06
+caf_top,excepted_endpoints,444
+caf_top,exceptions,8
+caf_top,hold_slack_ns,0.052832
+caf_top,max_delays_ns,162
+caf_top,period_ns,7.5
+caf_top,power_mw,101.797
+caf_top,setup_slack_ns,-0.130043
+caf_top,synth_cells,31650
+caf_top,timed_endpoints,19606
+caf_top,wire_length_um,1.91726e+06

@@ -11,71 +11,71 @@ SRAMs in all, and the AHB-Lite control registers.
 
 ![caf_top routed](runs/caf_top_6_final.png)
 
-The design is **not signed off**. The RTL is frozen and the die is fixed at
-2,577.6 x 1,933.2 um. Both levels are routed to GDS and have had a full
-`signoff run`. The partition passes every check but one clock pin's slew. The
-top misses setup by 0.56 ns on one enable path, has one supply short from its
-grid, and a register-equivalence miss still to be explained. Figures below
-are from the runs P7 and R1 of runs/runs.rst, built from commit 161105c with
-the route-stage fixes of cabdc90.
+The design is **not signed off**. `caf_part` is: its full `signoff run`
+ends in SIGNOFF PASS (run P9, rerun on d6af673). `caf_top` is routed to GDS
+and has had a full `signoff run` (R5, commit d6af673 with partition P9).
+Every check of that run passes on its own items but two: setup slack
+(-0.130 ns on 10 endpoints) and two capacitance limits, both in
+signoff/pending. Its verdict was SIGNOFF FAIL only because six pending rows
+(routing, rtl, lvs, drc, levels, record) had nothing left to cover; they
+are removed, and a whole run with the current list has not been made. The
+RTL is frozen; the two RTL changes since freeze and their reasons are in the
+plan (RTL changes after freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, caf_part, slow corner | 7.5 ns | setup +0.128 ns, hold +0.048 ns at sign-off | P7 |
-| Core clock, placed, slow corner | 7.5 ns (WNS no worse than -0.375 ns when placed) | caf_part +0.74 ns (P7); caf_top -0.229 ns with the partition's final views (T6) | P7, T6 |
-| Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.563 ns** at sign-off, 6 endpoints; hold met | R1 |
-| Flat timing across both levels | setup and hold met | **-0.587 ns** setup at slow in func; hold, shift and fast met | R1, `make flat-timing` |
-| Request latency after a dwell | 2,600 cycles | 2,288 cycles | bench workload run |
+| Core clock, caf_part, slow corner | 7.5 ns | setup +0.299 ns, hold +0.043 ns at sign-off; SIGNOFF PASS | P9 |
+| Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.130 ns** at sign-off, 10 endpoints in the filter's partial products; hold +0.053 ns | R5 |
+| Flat timing across both levels | setup and hold met | **-0.305 ns** setup at slow in func; hold, shift and fast met | R5, `make flat-timing` |
+| Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2 |
+| Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2, P9 |
 | Utilization of the top core | 52% at RTL freeze | 52% by construction of the die from the placed areas | T5 |
-| Tap arrival spread | 0.15 ns | 0.017 ns slow, 0.005 ns fast, extracted | R1, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 4.073 ns slow, extracted | R1, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | **0.815 ns** slow, 0.216 ns fast, extracted | R1, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 1.97% partition, 2.00% top | P7, R1, `make level-reports` |
-| Static IR drop | 1.5% per level | both levels pass the ir check | P7, R1 |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | R1, `make scan-flush` |
-| Mutants | 85% of 30, 70% of 20 more | caf_part passes; caf_top **83.3%** and 75% | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 99.4% lines, 98.9% branches at caf_top | `signoff run --only coverage` |
+| Tap arrival spread | 0.15 ns | 0.008 ns slow, 0.003 ns fast, extracted | R5, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 3.941 ns slow, 1.572 ns fast, extracted | R5, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | 0.561 ns slow, 0.262 ns fast, extracted | R5, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.00% partition, 1.35% top | P9, R5, `make level-reports` |
+| Static IR drop | 1.5% per level | both levels pass the ir check | P9, R5 |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | R5, `make scan-flush` |
+| Mutants | 85% of 30, 70% of 20 more | both levels pass; caf_top 86.7% (26 of 30) | P9, R5 |
+| Coverage | 90% of lines and branches | both levels pass; 2 points in the power-cell clamp excluded with their reason | P9, R5 |
 
 ## Closed and open
 
 Closed:
 - The specification, its review table, the bit-exact model and its cases,
-  the RTL of both levels (frozen), and the twelve-run testbench, which passes.
-- The four-state reset simulation, coverage at both levels, mutants at
-  caf_part, and the scan flush of both final netlists.
+  the RTL of both levels (frozen), and the twelve-run testbench, which passes
+  and checks the request latency exactly.
+- caf_part: SIGNOFF PASS, 28 checks, its figures in runs/signoff.csv.
 - Both levels to GDS: clock trees (the top's scripted H with four mirrored
   branches and its own branch balanced to the partitions), global and
-  detailed routing with antenna repair, a timing ECO on extracted parasitics,
-  fill, GDS, and the partition's hand-off views (LEF, Liberty per corner in
-  sessions of their own, netlist, SPEF, SDC).
-- caf_part at sign-off: 23 checks pass, among them slack, electrical,
-  routing, drc, lvs, ir, power, gatesim, rtl and equiv.
-- caf_top at sign-off: structure, crossings, electrical, clocks, corners,
-  parasitics, grid, ir, power, gatesim, equiv and antenna pass.
+  detailed routing with antenna repair, a timing ECO and an electrical ECO
+  on extracted parasitics, fill, GDS, and the partition's hand-off views
+  (LEF, Liberty per corner in sessions of their own, netlist, SPEF, SDC).
+- caf_top at sign-off (R5): drc, lvs, routing, rtl, equiv, gatesim, clocks,
+  crossings, structure, grid, ir, power, antenna, coverage, mutants, levels
+  and record pass; its figures are in runs/signoff.csv.
+- Own checks on R5: scan flush, four-state reset, floorplan and layer rules,
+  tap spread, insertion delay, skew across both levels and hold-buffer share
+  pass (`make signoff-own`).
+- The four-state reset simulation, coverage at both levels, mutants at both
+  levels, and the scan flush of both final netlists.
 
 Open, each in signoff/pending with its figure:
-- caf_part clocks: one clock pin has 160.7 ps of slew at typical against
-  150 ps.
-- caf_top slack: -0.563 ns from `m_axis_tready` into the candidate list's
-  clock-gate enable. Flat timing adds the filter accumulator at -0.587 ns.
-- caf_top routing and lvs: the top grid's Metal1-to-TopMetal1 via stacks
-  leave Metal5 pads on the VSS straps of the separate Metal5 grid.
-- caf_top rtl: 180 registers of the candidate list are reported with next
-  states that differ from the RTL, while gatesim and equiv pass on the same
-  netlist. The cause is not found yet.
-- caf_top drc (not measured yet), and the record and levels checks (no level has a passing whole
-  run yet).
-- Skew across both levels: 0.815 ns at slow against 0.7 ns.
+- caf_top slack: -0.130 ns at slow in func on 10 endpoints, all in the
+  filter's 4 x 16 partial products; hold met. Flat timing reads -0.305 ns on
+  the same paths with the flow's extraction.
+- caf_top electrical: the filter SRAM's A_DOUT[12] drives 68.6 fF (limit 64)
+  and one buffer on the scan enable's tree 302.2 fF (limit 300). The route
+  step's electrical ECO has no margin against sign-off's extraction and
+  cannot upsize a macro.
 - The H-tree's layers: the global router has one layer range for every clock
   net that drives no register, so the top's own inner clock nets share
   Metal5 and TopMetal1 with the H.
-- caf_top mutants: 83.3% against 85%. The five survivors change no port value
-  that the interface allows; one would be caught by an exact request latency
-  in the specification.
-- A `make signoff` from a clean checkout has not been run through in one go;
-  its stages were run one by one.
+- The kit's stricter antenna deck (the copy that counts only diodes and
+  drivers on the same metal) has not been run on the top's GDS.
+- `make signoff` from a clean checkout has not been run through in one go;
+  its stages were run one by one, in work trees of this commit.
 
 ## Tools
 
@@ -87,7 +87,7 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
 
 ## Use
 
-    bash .ci/run              # the test command: CI's checks, about 15 minutes
+    bash .ci/run              # the test command: CI's checks, about 17 minutes
     make signoff              # both levels to GDS, signoff at each, own checks
     make part-gds             # caf_part to GDS
     make part-views PART_ABSTRACT_FROM=6_final   # its hand-off views
@@ -109,4 +109,4 @@ out of the checkout.
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the reports and the floorplan check |
 | signoff/ | sign-off configurations, locked limits, pending list |
-| runs/ | table of runs, records and layout pictures |
+| runs/ | table of runs, records, sign-off figures and layout pictures |
