@@ -69,13 +69,17 @@ Open, each in signoff/pending with its figure:
   and one buffer on the scan enable's tree 302.2 fF (limit 300). The route
   step's electrical ECO has no margin against sign-off's extraction and
   cannot upsize a macro.
+- The top tree's leaf split comes back to two nets in every round and puts
+  five buffers in a row in front of each (10 of its 378 buffers in R5).
 - The H-tree's layers: the global router has one layer range for every clock
   net that drives no register, so the top's own inner clock nets share
   Metal5 and TopMetal1 with the H.
 - The kit's stricter antenna deck (the copy that counts only diodes and
   drivers on the same metal) has not been run on the top's GDS.
 - `make signoff` from a clean checkout has not been run through in one go;
-  its stages were run one by one, in work trees of this commit.
+  its stages were run one by one: both levels from d6af673 (the partition's
+  stages from f8ed2f2, whose partition flow is the same), and the top's GDS
+  streamed again with the stream script of 0e7a51c.
 
 ## Tools
 
