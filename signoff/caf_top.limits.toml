@@ -64,3 +64,9 @@ max = 2600
 [[goal]]
 figure = "bench_pair_interval_cycles"
 max = 5.0
+
+# Outline fixed at RTL freeze: 2,577.6 x 1,933.2 um (4:3), 52% utilization of the top core
+[[goal]]
+figure = "die_area_um2"
+min = 4980000
+max = 4986000
