@@ -17,3 +17,13 @@ write_spef ${output}_slow.spef
 set down [expr {0.89 / 1.11}]
 adjust_rc -res_factor $down -cc_factor $down -gndc_factor $down
 write_spef ${output}_fast.spef
+
+# With EXTRACT_MARGIN (a fraction such as 0.9), a further slow-corner file
+# whose resistance and capacitance are the slow corner's divided by it: a
+# pin within that fraction of its capacitance or slew limit breaks the limit
+# there, so that repair keeps the margin against sign-off's own extraction.
+if {[info exists ::env(EXTRACT_MARGIN)]} {
+  set up [expr {1.11 / $::env(EXTRACT_MARGIN) / 0.89}]
+  adjust_rc -res_factor $up -cc_factor $up -gndc_factor $up
+  write_spef ${output}_margin.spef
+}

@@ -78,15 +78,23 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 setundef -zero
 
-# ABC's delay-driven map met the clock where its speed script missed by over
-# a nanosecond. Its buffers are removed again at the floorplan.
+# ABC maps for delay against a target that binds: the period less what a
+# register path pays besides its logic at the slow corner (clock-to-output
+# 0.4 ns, a scan flop's setup 0.35 ns, 0.225 ns of uncertainty, 5% late
+# derate on 7.5 ns, and 1.15 ns for wires and repeaters), 2.5 ns in all, as
+# the plan derives it. Loads are in the library's unit (pF): 10 fF, a few
+# pins and their wire. Its timing runs without the library's wire-load
+# models, which put a net of 600 loads at 12 pF and made every mapped path
+# look 100 ns long, so the target never bound. Its buffers are removed again
+# at the floorplan.
+set abc_delay_ps [expr {$period_ps - 2500}]
 set constraints [file join [file dirname $output] abc.constr]
 set channel [open $constraints w]
 puts $channel "set_driving_cell sg13g2_buf_4"
-puts $channel "set_load 6.0"
+puts $channel "set_load 0.010"
 close $channel
-abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
-  -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $period_ps
+abc -script "+strash;dch;map {D} -B 0.9;topo;buffer;upsize {D};dnsize {D};stime -p" \
+  -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $abc_delay_ps
 
 splitnets
 opt_clean -purge

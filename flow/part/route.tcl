@@ -118,12 +118,21 @@ proc electrical_violators {} {
   set drivers {}
   foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pin [sta::sta_to_db_pin [get_pins $pin_name]]
-    set net [$pin getNet]
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} {
+      puts "  $pin_name: a port, left as it is"
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pins] getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      error "no driver for the limit miss at $pin_name"
+      puts "  $pin_name: its net has no cell driver, left as it is"
+      continue
     }
     set driver [[$net getFirstOutput] getInst]
+    if {[$net getSigType] eq "CLOCK" || [$driver isDoNotTouch]} {
+      puts "  $pin_name: on a clock net or a held cell ([$driver getName]), left as it is"
+      continue
+    }
     if {$driver ni $drivers} {
       lappend drivers $driver
     }
@@ -267,24 +276,29 @@ if {$step eq "detail"} {
   # can still be over its capacitance or slew limit (a buffer on a 700 um
   # wire to an SRAM data pin had 311 fF against 300 at the slow corner).
   # Each such driver is upsized within its family, only it moves, and its
-  # nets are routed again.
-  for {set round 1} {$round <= 2} {incr round} {
+  # nets are routed again. Drivers are judged on a slow-corner file with the
+  # wires 1/0.9 heavier, so that each ends within 90% of its limits and the
+  # flow's extraction and sign-off's cannot fall on either side of one.
+  for {set round 1} {$round <= 3} {incr round} {
     write_db $part_dir/6_route_check.odb
     set ::env(EXTRACT_DB) $part_dir/6_route_check.odb
     set ::env(EXTRACT_OUT) $part_dir/6_route_check
+    set ::env(EXTRACT_MARGIN) 0.9
     exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-    read_spef -corner slow $part_dir/6_route_check_slow.spef
+    unset ::env(EXTRACT_MARGIN)
+    read_spef -corner slow $part_dir/6_route_check_margin.spef
     read_spef -corner fast $part_dir/6_route_check_fast.spef
     set drivers [electrical_violators]
-    puts "electrical eco $round: [llength $drivers] drivers over a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
-    if {![llength $drivers]} break
+    puts "electrical eco $round: [llength $drivers] drivers within 90% of a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
+    if {![llength $drivers] || $round == 3} break
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
     foreach inst $drivers {
       set bigger [next_size [$inst getMaster]]
       if {$bigger eq ""} {
-        error "no larger cell for [$inst getName] ([[$inst getMaster] getName])"
+        puts "  [$inst getName]: no larger cell than [[$inst getMaster] getName]"
+        continue
       }
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
@@ -298,8 +312,15 @@ if {$step eq "detail"} {
     set antennas [route_antennas]
     puts "detailed route: $violations routing and $antennas antenna violations"
   }
+  # Drivers left inside the margin are listed; one over a limit itself on
+  # the plain slow-corner file stops the flow.
+  read_spef -corner slow $part_dir/6_route_check_slow.spef
   if {[llength $drivers]} {
-    error "[llength $drivers] drivers still over a capacitance or slew limit after the electrical ECO"
+    set over [electrical_violators]
+    puts "electrical eco: [llength $drivers] drivers left within 90% of a limit, [llength $over] over one"
+    if {[llength $over]} {
+      error "[llength $over] drivers still over a capacitance or slew limit after the electrical ECO"
+    }
   }
   global_connect
   run_checks {check_supplies}

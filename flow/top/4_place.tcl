@@ -146,6 +146,44 @@ run_checks {check_constraints check_macros}
 # REPAIR AND LEGALIZATION
 # Every port gets a buffer of its own.
 buffer_ports
+
+# SRAM PINS
+# The SRAM pins allow 64 fF of load and 0.6 ns of input slew, which a long
+# route breaks (the filter SRAM's A_DOUT[12] drove 68.6 fF at sign-off), and
+# design repair adds no buffer at a macro pin. As in the partition, an SRAM
+# pin whose net reaches more than 40 um away gets a buffer beside it. The
+# partitions' pins are left to design repair.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    lassign [$iterm getAvgXY] found x y
+    set reach 0
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found other_x other_y
+      set reach [expr {max($reach, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+    if {$reach < 40 * $dbu} continue
+    set pin [get_pins [string map {[ \[ ] \]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    if {[llength $pin] != 1} {
+      error "no pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+        -buffer_name sram_buffer -net_name sram_net
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+        -buffer_name sram_buffer -net_name sram_net
+    }
+    incr sram_buffers
+  }
+}
+puts "SRAM pin buffers: $sram_buffers"
 repair_design
 repair_timing -setup -setup_margin 0.05
 detailed_placement

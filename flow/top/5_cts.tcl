@@ -408,7 +408,7 @@ create_clock -name clk -period $period [get_pins clkbuf_core_root/X]
 set cell_area_before [cell_area]
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load -obstruction_aware
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -500,6 +500,13 @@ proc long_leaves {} {
       }
     }
     if {$others || [llength $sinks] < 2} continue
+    # A net that a split made is not split again: each further split put
+    # one more buffer in series on the same registers (five in a row on two
+    # nets). It is counted and left.
+    if {[string match clkbuf_split_* [[[$net getFirstOutput] getInst] getName]]} {
+      incr ::split_left
+      continue
+    }
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -525,6 +532,7 @@ proc long_leaves {} {
 
 set split_buffers {}
 for {set round 0} {$round < 6} {incr round} {
+  set split_left 0
   set long [long_leaves]
   puts "long leaves $round: [expr {[llength $long] / 3}] register nets over $leaf_span um"
   if {![llength $long]} break
@@ -568,7 +576,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "long leaves: [llength $split_buffers] buffers split far registers off their leaf nets"
+puts "long leaves: [llength $split_buffers] buffers split far registers off their leaf nets, $split_left split nets still over $leaf_span um left as they are"
 legalize
 estimate_parasitics -placement
 

@@ -226,80 +226,45 @@ if {$step eq "detail"} {
   # DETAILED ROUTE
   route_detail
   puts "detailed route: [detailed_route_num_drvs] violations"
-  route_antennas
-
-  # EXTRACTION
-  write_db $output_dir/6_route_unrepaired.odb
-  set ::env(EXTRACT_DB) $output_dir/6_route_unrepaired.odb
-  set ::env(EXTRACT_OUT) $output_dir/6_route_unrepaired
-  exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner slow $output_dir/6_route_unrepaired_slow.spef
-  read_spef -corner fast $output_dir/6_route_unrepaired_fast.spef
-  report_slack "routed"
-
-  # TIMING ECO
-  # Setup and hold repair on the extracted wires, in the routing session,
-  # because a detailed route read back from the database stops the router
-  # with false non-orthogonal wires (DRT-1010). The resizer drops the wires of
-  # the nets it changes. Only new and resized cells may move, and a cell that
-  # moved loses its nets' wires too.
-  remove_fillers
-  set cells_before [cell_state]
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
-  # Sizing and pin swaps only: rebuffering strung 40 buffers on one filter
-  # path here, and the chains cannot be removed while the route is open.
-  repair_timing -setup -setup_margin 0.05 -skip_buffering -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
-  set cells_after [cell_state]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "timing eco: $changed cells new, resized or moved"
-  global_route -end_incremental -allow_congestion
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  route_detail
-  set violations [detailed_route_num_drvs]
   set antennas [route_antennas]
-  puts "detailed route: $violations routing and $antennas antenna violations"
+  set violations [detailed_route_num_drvs]
 
-  # ELECTRICAL ECO
-  # Repair runs on estimated wires. Once the wires are extracted, a driver
-  # can still be over its capacitance or slew limit. Each such driver is
-  # upsized within its family, only it moves, and its nets are routed again.
-  for {set round 1} {$round <= 2} {incr round} {
+  # ECO ROUNDS
+  # Each round extracts the routed database and reads two slow-corner files:
+  # one with the wires 1/0.9 heavier, on which any driver within 90% of a
+  # capacitance or slew limit counts as over it, so that the flow's
+  # extraction and sign-off's cannot fall on either side of a limit; and the
+  # plain one, on which setup and hold are repaired by sizing and pin swaps,
+  # and hold by delay buffers. Repair in the routing session, because a
+  # detailed route read back from the database stops the router with false
+  # non-orthogonal wires (DRT-1010). Only new and resized cells may move; the
+  # nets of every cell that changed or moved are routed again. Rerouting
+  # moved the filter's paths by up to 0.37 ns after one round, so rounds go
+  # on until a round starts clean, at most four.
+  set rounds 4
+  for {set round 1} {$round <= $rounds} {incr round} {
     write_db $output_dir/6_route_check.odb
     set ::env(EXTRACT_DB) $output_dir/6_route_check.odb
     set ::env(EXTRACT_OUT) $output_dir/6_route_check
+    set ::env(EXTRACT_MARGIN) 0.9
     exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
-    read_spef -corner slow $output_dir/6_route_check_slow.spef
+    unset ::env(EXTRACT_MARGIN)
+    read_spef -corner slow $output_dir/6_route_check_margin.spef
     read_spef -corner fast $output_dir/6_route_check_fast.spef
     set drivers [electrical_violators]
-    puts "electrical eco $round: [llength $drivers] drivers over a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
-    if {![llength $drivers]} break
+    puts "eco $round: [llength $drivers] drivers within 90% of a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
+    read_spef -corner slow $output_dir/6_route_check_slow.spef
+    report_slack "eco $round routed"
+    set setup_wns [slack_ns slow worst max]
+    set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
+    if {![llength $drivers] && $setup_wns >= 0.0 && $hold_wns >= 0.0} {
+      puts "eco $round: clean, no repair"
+      break
+    }
+    if {$round == $rounds} {
+      puts "eco $round: last round, left as it is"
+      break
+    }
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
@@ -311,6 +276,14 @@ if {$step eq "detail"} {
       }
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
+    }
+    if {$setup_wns < 0.1} {
+      # Sizing and pin swaps only: rebuffering strung 40 buffers on one
+      # filter path, and the chains cannot be removed while the route is open.
+      repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
+    }
+    if {$hold_wns < 0.03} {
+      repair_timing -hold -hold_margin 0.03 -verbose
     }
     set unchanged {}
     foreach inst [$block getInsts] {
@@ -326,9 +299,11 @@ if {$step eq "detail"} {
       $inst setPlacementStatus PLACED
     }
     set cells_after [cell_state]
+    set changed 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+      incr changed
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -336,6 +311,7 @@ if {$step eq "detail"} {
         }
       }
     }
+    puts "eco $round: $changed cells new, resized or moved"
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

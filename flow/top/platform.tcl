@@ -19,6 +19,7 @@ set corner_libs [dict create \
 
 proc read_libraries {} {
   define_corners {*}[dict keys $::corner_libs]
+  set ::corners_defined 1
   dict for {corner files} $::corner_libs {
     foreach file $files {
       read_liberty -corner $corner $file
@@ -35,23 +36,41 @@ proc read_views {} {
 }
 
 # PARASITICS
-# Per-layer values of the kit's flow, with the Metal1 capacitance made positive.
+# Per-layer values of the kit's flow, with the Metal1 capacitance made
+# positive. With the corners defined, each corner's values are scaled as the
+# extraction scales them (resistance and capacitance 11% up at the slow
+# corner, 11% down at the fast one), so that the estimates of placement, tree
+# and global route are measured against the same wires as the routed
+# database.
+set corner_rc_factor [dict create slow 1.11 fast 0.89]
 proc set_parasitics {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  # TopMetal1 at its minimum width of 1.64 um, from the technology LEF.
-  set_layer_rc -layer TopMetal1 -resistance 1.28E-05 -capacitance 1.11E-04
-  set_layer_rc -via Via1 -resistance 2.0E-3
-  set_layer_rc -via Via2 -resistance 2.0E-3
-  set_layer_rc -via Via3 -resistance 2.0E-3
-  set_layer_rc -via Via4 -resistance 2.0E-3
-  set_layer_rc -via TopVia1 -resistance 0.4E-3
-  set_layer_rc -via TopVia2 -resistance 0.22E-3
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-  set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+  if {[info exists ::corners_defined]} {
+    dict for {corner factor} $::corner_rc_factor {
+      set_rc_values $factor [list -corner $corner]
+    }
+  } else {
+    set_rc_values 1.0 {}
+  }
+}
+
+proc set_rc_values {factor corner_args} {
+  foreach {layer resistance capacitance} {
+    Metal1 8.54576E-03 1e-10
+    Metal2 2.53519E-03 1.69121E-04
+    Metal3 1.54329E-03 1.82832E-04
+    Metal4 6.31424E-04 1.66454E-04
+    Metal5 6.84051E-04 8.57431E-05
+    TopMetal1 1.28E-05 1.11E-04
+  } {
+    # TopMetal1 at its minimum width of 1.64 um, from the technology LEF.
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $factor}] \
+      -capacitance [expr {$capacitance * $factor}] {*}$corner_args
+  }
+  foreach {via resistance} {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3} {
+    set_layer_rc -via $via -resistance [expr {$resistance * $factor}] {*}$corner_args
+  }
+  set_wire_rc -signal -resistance [expr {2.07259E-03 * $factor}] -capacitance [expr {1.73072E-04 * $factor}] {*}$corner_args
+  set_wire_rc -clock -resistance [expr {2.48603E-03 * $factor}] -capacitance [expr {1.44812E-04 * $factor}] {*}$corner_args
 }
 
 # Cells that no repair or placement step may pick.
