@@ -77,9 +77,12 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final
-signoff-own: ci-reset scan-flush level-reports flat-timing floorplan-final
+.PHONY: floorplan-final layers-final
+signoff-own: ci-reset scan-flush level-reports flat-timing floorplan-final layers-final
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
 	LEVEL=caf_top ODB=$(BUILD)/caf_top/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
+
+layers-final:
+	python3 flow/check_layers.py $(BUILD)/caf_top/6_final.def

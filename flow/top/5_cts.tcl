@@ -403,12 +403,16 @@ foreach net [concat [list $clock_net] [lmap inst $h_buffers {[$inst findITerm X]
 # branches below it are built as in a stock tree.
 # hclk gets a stock tree. Liberty's fanout limit of 8 binds the clock nets
 # too. The constraints are read again afterwards, with clk on its port.
+# Built aware of the obstructions, the tree moved little in legalization
+# (87 buffers over 20 um, none over 43 um) but detoured round the partitions
+# and the keep-out, so its latest register arrived at 7.25 ns against 4.0 ns
+# here, over the 5.1 ns insertion target; it is built without.
 set period [get_property [get_clocks clk] period]
 create_clock -name clk -period $period [get_pins clkbuf_core_root/X]
 set cell_area_before [cell_area]
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load -obstruction_aware
+  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -500,13 +504,6 @@ proc long_leaves {} {
       }
     }
     if {$others || [llength $sinks] < 2} continue
-    # A net that a split made is not split again: each further split put
-    # one more buffer in series on the same registers (five in a row on two
-    # nets). It is counted and left.
-    if {[string match clkbuf_split_* [[[$net getFirstOutput] getInst] getName]]} {
-      incr ::split_left
-      continue
-    }
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -521,9 +518,17 @@ proc long_leaves {} {
     lappend ys $driver_y
     set reach [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$dx + $dy <= $::leaf_span && $reach <= $::leaf_span} continue
+    # A net that a split made is not split again: each further split put
+    # one more buffer in series on the same registers (five in a row on two
+    # nets). It is counted and left.
+    if {[string match clkbuf_split_* [[[$net getFirstOutput] getInst] getName]]} {
+      incr ::split_left
+      continue
+    }
     if {$dx + $dy > $::leaf_span} {
       lappend found $net $sinks [expr {$dx >= $dy ? 1 : 2}]
-    } elseif {$reach > $::leaf_span} {
+    } else {
       lappend found $net $sinks 0
     }
   }
