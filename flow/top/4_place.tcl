@@ -159,6 +159,9 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    # The clock pin stays on the tree's net: a buffer there made the tree
+    # builder skip the whole core net (CTS-0105).
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     set reach 0
     foreach other [$net getITerms] {
