@@ -452,7 +452,9 @@ proc legalize {} {
       dict set clock_cells $inst [$inst getLocation]
     }
   }
-  detailed_placement
+  # The tree's wire buffers can land in the bar gap or over a partition,
+  # further than the default 100 rows from a free site (DPL-0036).
+  detailed_placement -max_displacement {2000 300}
   set far 0
   set furthest 0.0
   dict for {inst location} $clock_cells {
