@@ -278,7 +278,9 @@ if {$step eq "detail"} {
   # Each such driver is upsized within its family, only it moves, and its
   # nets are routed again. Drivers are judged on a slow-corner file with the
   # wires 1/0.9 heavier, so that each ends within 90% of its limits and the
-  # flow's extraction and sign-off's cannot fall on either side of one.
+  # flow's extraction and sign-off's cannot fall on either side of one. An
+  # upsized register launches earlier (one ahead of an SRAM data pin broke
+  # hold by 0.14 ns), so each round repairs hold as well.
   for {set round 1} {$round <= 3} {incr round} {
     write_db $part_dir/6_route_check.odb
     set ::env(EXTRACT_DB) $part_dir/6_route_check.odb
@@ -290,7 +292,10 @@ if {$step eq "detail"} {
     read_spef -corner fast $part_dir/6_route_check_fast.spef
     set drivers [electrical_violators]
     puts "electrical eco $round: [llength $drivers] drivers within 90% of a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
-    if {![llength $drivers] || $round == 3} break
+    read_spef -corner slow $part_dir/6_route_check_slow.spef
+    report_slack "electrical eco $round"
+    set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
+    if {(![llength $drivers] && $hold_wns >= 0.0) || $round == 3} break
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
@@ -303,6 +308,7 @@ if {$step eq "detail"} {
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
     }
+    repair_timing -hold -hold_margin 0.03 -verbose
     legalize_changed $cells_before
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -314,7 +320,6 @@ if {$step eq "detail"} {
   }
   # Drivers left inside the margin are listed; one over a limit itself on
   # the plain slow-corner file stops the flow.
-  read_spef -corner slow $part_dir/6_route_check_slow.spef
   if {[llength $drivers]} {
     set over [electrical_violators]
     puts "electrical eco: [llength $drivers] drivers left within 90% of a limit, [llength $over] over one"
