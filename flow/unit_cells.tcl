@@ -36,8 +36,8 @@ yosys proc
 setattr -set keep 1 a:keep %ci1 t:*dff* %i
 
 # GENERIC SYNTHESIS
-# The steps of flow/synth.tcl without its flatten, so that every module keeps
-# a netlist of its own.
+# The steps of the flat synthesis less its flatten, so that every module
+# keeps a netlist of its own.
 synth -top $top -run :coarse
 yosys proc
 check
@@ -103,7 +103,7 @@ foreach {match name value} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{
 # Buffers and tie cells are left out, as in the flat count.
 set modules [tee -q -s result.string select -list-mod *]
 set own [dict create]
-set extra [dict create buffers 0 ties 0]
+set excluded [dict create buffers 0 ties 0]
 foreach module $modules {
   dict set own $module {0 0 0.0}
 }
@@ -111,11 +111,11 @@ foreach type [dict keys $area] {
   foreach object [tee -q -s result.string select -list t:$type] {
     set module [lindex [split $object /] 0]
     if {[string match sg13g2_buf_* $type]} {
-      dict incr extra buffers
+      dict incr excluded buffers
       continue
     }
     if {[string match sg13g2_tie* $type]} {
-      dict incr extra ties
+      dict incr excluded ties
       continue
     }
     lassign [dict get $own $module] cells flops cell_area
@@ -189,7 +189,7 @@ foreach row [lsort -integer -decreasing -index 2 $rows] {
 }
 lassign [subtree $top] cells flops cell_area
 puts $channel [format "%-24s %9s %8d %8d %12.1f" total {} $cells $flops $cell_area]
-puts $channel [format "\nbuffers %d\nties %d\n" [dict get $extra buffers] [dict get $extra ties]]
+puts $channel [format "\nbuffers %d\nties %d\n" [dict get $excluded buffers] [dict get $excluded ties]]
 
 puts $channel "$top by instance, with everything below it\n"
 puts $channel [format "%-20s %-24s %8s %8s %12s" instance module cells flops area_um2]
