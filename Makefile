@@ -54,6 +54,8 @@ ci-reset:
 # signoff at each level and the project's own checks. Every step runs; the
 # target fails at the end if any of them failed.
 SIGNOFF_FAILS := $(BUILD)/signoff_fails.txt
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-build signoff-part signoff-top signoff-own
 signoff:
@@ -70,10 +72,10 @@ signoff-build:
 	$(MAKE) top-views PART_ABSTRACT_FROM=6_final
 
 signoff-part:
-	signoff run signoff/caf_part.toml --out $(SIGNOFF_OUT)/caf_part
+	signoff run signoff/caf_part.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/caf_part
 
 signoff-top:
-	signoff run signoff/caf_top.toml --out $(SIGNOFF_OUT)/caf_top
+	signoff run signoff/caf_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/caf_top
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
