@@ -18,6 +18,10 @@ export QT_QPA_PLATFORM ?= offscreen
 
 PART_SETUP := $(call stamp,$(PART_FLOW)/setup.tcl flow/outline.tcl $(PART_SDC))
 
+# The partition's stages run at four threads whatever THREADS says, since a
+# placement repeats exactly only at a fixed count.
+$(PART_DIR)/%: override THREADS = 4
+
 .PHONY: part-synth part-floorplan part-pdn part-place part-abstract part-check part-clean
 part-synth: $(PART_DIR)/1_synth.v
 part-floorplan: $(PART_DIR)/2_floorplan.odb

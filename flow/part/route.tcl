@@ -280,8 +280,11 @@ if {$step eq "detail"} {
   # wires 1/0.9 heavier, so that each ends within 90% of its limits and the
   # flow's extraction and sign-off's cannot fall on either side of one. An
   # upsized register launches earlier (one ahead of an SRAM data pin broke
-  # hold by 0.14 ns), so each round repairs hold as well.
-  for {set round 1} {$round <= 3} {incr round} {
+  # hold by 0.14 ns), so each round repairs hold as well. Hold is repaired to
+  # 0.08 ns, since a hold buffer estimated at +0.037 ns read -0.104 ns once
+  # routed and extracted.
+  set rounds 5
+  for {set round 1} {$round <= $rounds} {incr round} {
     write_db $part_dir/6_route_check.odb
     set ::env(EXTRACT_DB) $part_dir/6_route_check.odb
     set ::env(EXTRACT_OUT) $part_dir/6_route_check
@@ -295,7 +298,7 @@ if {$step eq "detail"} {
     read_spef -corner slow $part_dir/6_route_check_slow.spef
     report_slack "electrical eco $round"
     set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
-    if {(![llength $drivers] && $hold_wns >= 0.0) || $round == 3} break
+    if {(![llength $drivers] && $hold_wns >= 0.0) || $round == $rounds} break
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
@@ -308,7 +311,7 @@ if {$step eq "detail"} {
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
     }
-    repair_timing -hold -hold_margin 0.03 -verbose
+    repair_timing -hold -hold_margin 0.08 -verbose
     legalize_changed $cells_before
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,162 @@
+Top setup and electrical misses by cause
+========================================
+
+Runs R5 (the routed top of the first full pass), P10 and P11 (partition
+trials), R6 to R9 (top trials) and C1 (one ``make signoff`` from a clean
+clone) of the table. Each section says what the reports showed, whether they
+confirmed the suspected cause, and what changed.
+
+Estimate against extraction
+---------------------------
+
+We timed the 20 worst routed endpoints of R5 with ``flow/path_table.tcl``,
+once on its routed database with the flow's slow-corner extraction and once
+on its clock-tree database with placement parasitics, and joined the two with
+``flow/path_compare.py``. The table is in :doc:`r5_paths`. Averaged over the
+20 paths, extraction less estimate:
+
+======================== ==========
+Part of the path         Difference
+======================== ==========
+slack                    -0.609 ns
+cell delay               +0.677 ns
+wire (RC) delay          -0.003 ns
+capture less launch      +0.065 ns
+======================== ==========
+
+The loss lies in cell delay, through load, and not in wire delay or the
+clock. On the worst path a ``sg13g2_buf_1`` fanout buffer from the
+coefficient register drives 0.192 pF and takes 0.935 ns, and a placement
+buffer on the input path from ``s_axis_tvalid`` drives 0.143 pF extracted
+against 0.092 pF estimated. The input paths also carry a 0.66 ns hold delay
+cell that the route ECO added after the estimate.
+
+The placement, tree and global-route estimates now use the kit's layer RC
+scaled per corner as the extraction is (1.11 at slow, 0.89 at fast). On R8's
+global route the same worst FFT path read -0.916 ns, against -0.492 ns on
+R5's unscaled one.
+
+Synthesis delay target
+----------------------
+
+Confirmed. ABC was given the whole period (``-D 7500``), but our script had
+no ``{D}`` in it, and ``stime -c``, ``upsize -c`` and ``dnsize -c`` timed with
+the library's wire-load model (``50k``). ABC's own report:
+
+.. code-block:: text
+
+   ABC: WireLoad = "50k"  Gates =  20975 ...  Delay = 98282.33 ps
+   ABC: Path  2 --   25577 : 2  624 sg13g2_nand2_1 ... Cout =11915.5 ff
+   ABC: Start-point = pi1598 (\u_schedule.state[2]).
+
+A select from the scheduler's state with 624 loads was modelled at 12 pF, so
+every other path looked short and area recovery slowed it. The
+``set_load 6.0`` of the constraint file is 6 pF in the library's unit; with
+0.010 alone the delay still read 98 ns, so the wire-load model was the cause.
+
+The script now maps against ``-D 5000`` (derived in the plan) and times
+without wire-load models. ABC's critical path is then 4.78 ns at the top and
+3.89 ns in the partition. Its mapping did not change (the map step cannot
+reach 5.0 ns before buffering, so it still maps for least delay), and the
+cell counts stayed at 25,337 and 16,995. Without wires at the slow corner,
+the filter's worst partial product went from 5.18 to 5.04 ns and the FFT's
+worst path from 6.35 to 5.77 ns.
+
+We also tried Yosys's Booth pass on the multipliers. The top grew by 548
+cells, and the filter's worst partial product became slower (5.78 ns), since
+the final adder came out as a ripple chain. It is not used.
+
+The filter's partial products
+-----------------------------
+
+On R5's worst path (``u_filter.g_lane[1].coefficient[6]`` to
+``u_filter.product_0[1][17]``) the extraction gives 6.844 ns of cell delay,
+0.168 ns of wire delay, a launch clock at 4.051 ns and a capture clock at
+3.634 ns plus 0.191 ns of reconvergence credit. Without wires the same logic
+takes 5.18 ns. Wires therefore dominate the loss, but through the load of
+long nets and not through resistance. The lane's coefficient registers lie
+from x = 235 to 991 um along the 130 um high north strip, which the filter's
+4,000 or so cells fill from x = 174 to 1,164 um. A placement region would
+not make the strip any taller, so we did not add one.
+
+The top's clock tree
+--------------------
+
+The tree builder already steers round hard blockages and placed macros
+(CTS-0201 in R5's log too), and ``-obstruction_aware`` gave the same tree in
+R6. Legalizing moved 182 tree buffers more than 20 um in R5.
+
+R6 and R7 also showed two faults of the new SRAM pin buffers. The buffer
+step took the SRAM's clock pin, and the tree builder then skipped the whole
+core net (``CTS-0105 Net "clknet_core" already has clock buffer``), which
+left 2,072 registers at up to 7.25 ns of insertion. The step now leaves
+clock pins alone. In R7 one of the tree's long-wire buffers stood beyond the
+default 100 rows of a free site (DPL-0036), so the tree's legalization may
+now move a cell 300 rows.
+
+The leaf split now splits a net only once. In R8, 366 leaf nets were split
+in the first round and three or fewer in each later round, with three split
+nets left over the 150 um span, where R5 had put five buffers in series on
+two nets.
+
+With the slow corner scaled as extracted, R8's core registers sat 1.66 ns
+after the bare partition taps. Twelve tap delay stages left the partitions'
+mean 0.514 ns early and the skew over ``clk`` at 0.728 ns. The balance now
+allows 24 stages.
+
+The route ECO
+-------------
+
+The route ECO now runs in rounds. Each round extracts, judges every driver on
+a copy of the slow corner with the wires 1/0.9 heavier, and repairs setup by
+sizing and pin swaps and hold by delay cells on the plain extraction. The
+nets of every changed cell are routed again, and rounds go on until one
+starts clean, at most four. On R5's routed database, one round of setup
+sizing went from -0.305 to +0.103 ns before rerouting, with eight drivers
+flagged within 90% of a limit, among them the filter SRAM.
+
+In R5 the single ECO reached +0.061 ns before rerouting and ended at
+-0.305 ns after, which is why the rounds measure again after each route.
+
+Electrical limits
+-----------------
+
+The filter SRAM's ``A_DOUT[12]`` drove 68.6 fF against 64 fF in R5. As in
+the partition, every SRAM pin whose net reaches more than 40 um away now
+gets a buffer beside it at placement (90 pins at the top in R8). The ECO's
+90% margin covers the scan-enable buffer that sign-off read at 302.2 fF
+against 300 fF.
+
+In P10 the partition's electrical ECO upsized a register that launches into
+an SRAM data pin, and sign-off then read hold at -0.138 ns. Its ECO now
+repairs hold in every round (P11).
+
+Routing layers of the clock
+---------------------------
+
+The new own check ``flow/check_layers.py`` reads the routed DEF. On R5 it
+fails both rules:
+
+.. code-block:: text
+
+   FAIL  36216 nets other than the H on Metal1 to Metal5 only: 301 above,
+         e.g. clknet_1_1_0_clknet_core (TopMetal1)
+   FAIL  14 H nets over 50 um with at least 90% of their wire on Metal5 and
+         TopMetal1: 1 below, the lowest clknet_h_trunk_0 at 0%
+
+The global router takes a net's layer range from the timing graph's clock
+network and not from the net's type. With the inner clock nets typed as
+signals before global routing on R5's tree database, 1,283 of 2,736 of them
+still got TopMetal1 guides. We found no per-net layer range in the router,
+so the item stays open.
+
+Antenna
+-------
+
+The kit's antenna deck made stricter (diodes only count above 0.16 um2, and
+a driver joined only by a higher metal does not count) ran on R5's GDS in
+9 minutes. It reports 37 gates over the ratio of 200, 30 of them over 220,
+and the highest at 959.5. All lie along the partitions' inner edges
+(x = 1,000 to 1,060 um and 1,540 to 1,560 um), on the partitions' input
+gates that long top wires reach. The partitions' own input diodes do not
+count under the stricter rule. The item is open.
