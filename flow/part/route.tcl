@@ -302,6 +302,10 @@ if {$step eq "detail"} {
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
+    repair_timing -hold -hold_margin 0.08 -verbose
+    # Upsizing comes after repair: the resizer rebuilds a changed net from
+    # the global route, which no longer reaches a swapped cell's pins
+    # (RSZ-0074). A swap's effect on hold is repaired in the next round.
     foreach inst $drivers {
       set bigger [next_size [$inst getMaster]]
       if {$bigger eq ""} {
@@ -311,7 +315,6 @@ if {$step eq "detail"} {
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
     }
-    repair_timing -hold -hold_margin 0.08 -verbose
     legalize_changed $cells_before
     global_route -end_incremental -allow_congestion
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -249,6 +249,10 @@ if {$step eq "detail"} {
     set ::env(EXTRACT_MARGIN) 0.9
     exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
     unset ::env(EXTRACT_MARGIN)
+    # Nets that the resizer changes are estimated from placement. From the
+    # global route they stopped the resizer where antenna repair had added a
+    # pin that the route does not reach (RSZ-0074).
+    estimate_parasitics -placement
     read_spef -corner slow $output_dir/6_route_check_margin.spef
     read_spef -corner fast $output_dir/6_route_check_fast.spef
     set drivers [electrical_violators]
@@ -268,6 +272,17 @@ if {$step eq "detail"} {
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
+    if {$setup_wns < 0.1} {
+      # Sizing and pin swaps only: rebuffering strung 40 buffers on one
+      # filter path, and the chains cannot be removed while the route is open.
+      repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
+    }
+    if {$hold_wns < 0.03} {
+      repair_timing -hold -hold_margin 0.03 -verbose
+    }
+    # Upsizing comes after repair: the resizer rebuilds a changed net from
+    # the global route, which no longer reaches a swapped cell's pins
+    # (RSZ-0074).
     foreach inst $drivers {
       set bigger [next_size [$inst getMaster]]
       if {$bigger eq ""} {
@@ -276,14 +291,6 @@ if {$step eq "detail"} {
       }
       puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
       $inst swapMaster $bigger
-    }
-    if {$setup_wns < 0.1} {
-      # Sizing and pin swaps only: rebuffering strung 40 buffers on one
-      # filter path, and the chains cannot be removed while the route is open.
-      repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
-    }
-    if {$hold_wns < 0.03} {
-      repair_timing -hold -hold_margin 0.03 -verbose
     }
     set unchanged {}
     foreach inst [$block getInsts] {
