@@ -2,9 +2,11 @@ Top setup and electrical misses by cause
 ========================================
 
 Runs R5 (the routed top of the first full pass), P10 and P11 (partition
-trials), R6 to R9 (top trials) and C1 (one ``make signoff`` from a clean
-clone) of the table. Each section says what the reports showed, whether they
-confirmed the suspected cause, and what changed.
+trials), R6 to R10 (top trials) and C1 (one ``make signoff`` from a clean
+clone of d9331e7) of the table. Each section says what the reports showed,
+whether they confirmed the suspected cause, and what changed. C1 did not
+reach the top's GDS: its route ECO stopped on RSZ-0074 (see The route ECO),
+which 7404a7f fixes without a run since.
 
 Estimate against extraction
 ---------------------------
@@ -32,9 +34,23 @@ against 0.092 pF estimated. The input paths also carry a 0.66 ns hold delay
 cell that the route ECO added after the estimate.
 
 The placement, tree and global-route estimates now use the kit's layer RC
-scaled per corner as the extraction is (1.11 at slow, 0.89 at fast). On R8's
-global route the same worst FFT path read -0.916 ns, against -0.492 ns on
-R5's unscaled one.
+scaled per corner as the extraction is (1.11 at slow, 0.89 at fast). The
+tree stage, which repairs with a 0.4 ns margin, then works on figures closer
+to the routed ones. The global-route estimate, already pessimistic in R5
+(-0.492 ns against -0.278 ns routed), became more so:
+
+===== ========== ================ ===================== ==================
+Run   Tree stage Global route     Global route repaired Routed, before ECO
+===== ========== ================ ===================== ==================
+R5    +0.388     -0.492           -0.396                -0.278
+R10   +0.230     -0.681           -0.599                -0.169
+C1    +0.160     -0.719           -0.392                -0.038
+===== ========== ================ ===================== ==================
+
+Slow-corner setup WNS in ns with the flow's own extraction. R10 ran the top
+against R5's partition views, C1 against its own partition. From the tree
+stage to the routed database R5 lost 0.67 ns, R10 0.40 ns and C1 0.20 ns, and
+C1 routed at -0.038 ns before any ECO.
 
 Synthesis delay target
 ----------------------
@@ -83,26 +99,31 @@ The top's clock tree
 --------------------
 
 The tree builder already steers round hard blockages and placed macros
-(CTS-0201 in R5's log too), and ``-obstruction_aware`` gave the same tree in
-R6. Legalizing moved 182 tree buffers more than 20 um in R5.
+(CTS-0201 in R5's log too), and ``-obstruction_aware`` gave the same tree:
+R6 (with the flag) and R7 (without it) logged the same figures line for
+line. Legalizing moved 182 tree buffers more than 20 um in R5 and 240 in R9,
+the furthest 457 um, so the straddling clusters remain. We did not find a
+setting that keeps the builder's clusters off the strip and spine boundary.
 
-R6 and R7 also showed two faults of the new SRAM pin buffers. The buffer
+R6 to R8 also showed two faults. The buffer
 step took the SRAM's clock pin, and the tree builder then skipped the whole
 core net (``CTS-0105 Net "clknet_core" already has clock buffer``), which
 left 2,072 registers at up to 7.25 ns of insertion. The step now leaves
-clock pins alone. In R7 one of the tree's long-wire buffers stood beyond the
+clock pins alone. In R8 one of the tree's long-wire buffers stood beyond the
 default 100 rows of a free site (DPL-0036), so the tree's legalization may
 now move a cell 300 rows.
 
-The leaf split now splits a net only once. In R8, 366 leaf nets were split
+The leaf split now splits a net only once. In R9, 366 leaf nets were split
 in the first round and three or fewer in each later round, with three split
 nets left over the 150 um span, where R5 had put five buffers in series on
-two nets.
+two nets. Two nets still come back in rounds 2 to 5, each split again on
+the driver's side, which adds a buffer in parallel and not in series.
 
-With the slow corner scaled as extracted, R8's core registers sat 1.66 ns
+With the slow corner scaled as extracted, R9's core registers sat 1.66 ns
 after the bare partition taps. Twelve tap delay stages left the partitions'
 mean 0.514 ns early and the skew over ``clk`` at 0.728 ns. The balance now
-allows 24 stages.
+allows 24 stages. In R10 the skew was 0.468 ns at slow, and in C1, whose
+partition views came from the new synthesis, 0.350 ns before routing.
 
 The route ECO
 -------------
@@ -118,6 +139,21 @@ flagged within 90% of a limit, among them the filter SRAM.
 In R5 the single ECO reached +0.061 ns before rerouting and ended at
 -0.305 ns after, which is why the rounds measure again after each route.
 
+In R10 and C1 the first round's setup repair stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'place11303/X' and net 'net11302' at grid (421200, 1818000): found route
+   to 1 pins, expected 2
+
+The resizer estimated the nets it changed from the global route kept in the
+session, which antenna repair had left short of a pin. The rounds now
+estimate changed nets from placement before reading the extraction, and
+upsize drivers after repair rather than before (7404a7f). This has not been
+run since, so the ECO rounds, the 90% margin and the SRAM pin buffers have
+no routed result yet.
+
 Electrical limits
 -----------------
 
@@ -128,8 +164,12 @@ gets a buffer beside it at placement (90 pins at the top in R8). The ECO's
 against 300 fF.
 
 In P10 the partition's electrical ECO upsized a register that launches into
-an SRAM data pin, and sign-off then read hold at -0.138 ns. Its ECO now
-repairs hold in every round (P11).
+an SRAM data pin (``entry[3]`` to ``u_power.u_memory.u_macro/A_DIN[3]``), and
+sign-off then read hold at -0.138 ns. With hold repaired in each round, C1's
+partition still read -0.086 ns on the same pin: the round's repair did not see
+the upsize, and the next round's hold buffer, estimated at +0.037 ns, read
+-0.104 ns once routed. The ECO now repairs hold to 0.08 ns in up to four
+rounds (P11).
 
 Routing layers of the clock
 ---------------------------

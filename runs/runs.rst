@@ -306,6 +306,94 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 4,982,984 die
      - lvs, routing, rtl, clocks and levels pass; two capacitance limits; flat -0.305 ns, skew 0.561 ns
+   * - P10
+     - caf_part
+     - e67b59d
+     - GDS and sign-off
+     - +0.090
+     - 
+     - -0.138
+     - 0
+     - 0
+     - 346,980 cells (um2)
+     - synthesis at the binding 5.0 ns target; the 90% electrical ECO upsized a register ahead of an SRAM data pin: hold miss
+   * - R6
+     - caf_top
+     - e67b59d, partition P9
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SRAM pin buffer on A_CLK: the tree skipped the core net, insertion up to 7.25 ns; stopped
+   * - R7
+     - caf_top
+     - a463b3e, partition P9
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - as R6 without -obstruction_aware: the same tree line for line; stopped
+   * - R8
+     - caf_top
+     - 9987977, partition P9
+     - clock tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a long-wire buffer of the tree beyond 100 rows of a free site (DPL-0036)
+   * - R9
+     - caf_top
+     - 6765ce4, partition P9
+     - global route
+     - -0.826
+     - -10.340
+     - +0.040
+     - 0
+     - 
+     - 
+     - skew 0.728 ns with 12 tap delay stages; estimates scaled as extracted
+   * - R10
+     - caf_top
+     - d9331e7, partition P9
+     - detailed route
+     - -0.169
+     - -2.006
+     - -0.015
+     - 0
+     - 0
+     - 
+     - routed before the ECO; skew 0.468 ns; the ECO stopped on RSZ-0074
+   * - C1
+     - both
+     - d9331e7, clean clone, make signoff
+     - partition sign-off; top detailed route
+     - +0.090 part, -0.038 top
+     - -0.075 top
+     - -0.086 part, -0.045 top
+     - 0
+     - 0
+     - 
+     - partition SIGNOFF FAIL on one hold endpoint; top routed clean, stopped in the ECO on RSZ-0074, no top GDS or sign-off
+   * - P11
+     - caf_part
+     - 7404a7f
+     - P11_STAGE
+     - P11_WNS
+     - 
+     - P11_HOLD
+     - 0
+     - P11_DRC
+     - 
+     - P11_NOTE
 
 Records
 -------
@@ -318,3 +406,5 @@ Records
    part_clock_and_route
    freeze_and_routing
    closure
+   closure_causes
+   r5_paths
