@@ -386,14 +386,14 @@ any hold repair. Areas are placed cell area plus macros, in um2.
    * - P11
      - caf_part
      - 7404a7f
-     - P11_STAGE
-     - P11_WNS
+     - detailed route
      - 
-     - P11_HOLD
+     - 
+     - 
      - 0
-     - P11_DRC
      - 
-     - P11_NOTE
+     - 
+     - not finished when this table was last written
 
 Records
 -------

@@ -11,33 +11,45 @@ SRAMs in all, and the AHB-Lite control registers.
 
 ![caf_top routed](runs/caf_top_6_final.png)
 
-The design is **not signed off**. `caf_part` is: its full `signoff run`
-ends in SIGNOFF PASS (run P9, rerun on d6af673). `caf_top` is routed to GDS
-and has had a full `signoff run` (R5, commit d6af673 with partition P9).
-Every check of that run passes on its own items but two: setup slack
-(-0.130 ns on 10 endpoints) and two capacitance limits, both in
-signoff/pending. Its verdict was SIGNOFF FAIL only because six pending rows
-(routing, rtl, lvs, drc, levels, record) had nothing left to cover; they
-are removed, and a whole run with the current list has not been made. The
-RTL is frozen; the two RTL changes since freeze and their reasons are in the
-plan (RTL changes after freeze).
+The design is **not signed off**. The best figures of each level come from
+different commits:
+
+- `caf_part` ended in SIGNOFF PASS in run P9 (flow of d6af673). Its flow has
+  changed since: synthesis maps against a binding target, and its route ECO
+  repairs to 90% of every electrical limit. One `make signoff` from a clean
+  clone of d9331e7 (run C1) gave SIGNOFF FAIL on a single hold endpoint
+  (-0.086 ns at an SRAM data pin, after an upsize by that ECO). Its fix (7404a7f) has a partition run of its own, P11, whose result is in the runs table.
+- `caf_top` had its last full `signoff run` on R5 (d6af673): setup -0.130 ns
+  on 10 endpoints and two capacitance limits, the rest passing. In C1 it
+  routed with no violations at -0.038 ns setup before any ECO (the flow's
+  extraction, against -0.278 ns for R5), then stopped in the route ECO on
+  RSZ-0074. 7404a7f fixes that, but no run has reached the top's GDS since,
+  so there is no newer sign-off of the top.
+
+The RTL is frozen; the two RTL changes since freeze and their reasons are in
+the plan (RTL changes after freeze). The run records are in runs/; the
+misses of the top by cause are in the record "Top setup and electrical
+misses by cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, caf_part, slow corner | 7.5 ns | setup +0.299 ns, hold +0.043 ns at sign-off; SIGNOFF PASS | P9 |
+| Core clock, caf_part, current flow | 7.5 ns | setup +0.090 ns, **hold -0.086 ns** at sign-off (1 endpoint) | C1 (d9331e7) |
 | Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.130 ns** at sign-off, 10 endpoints in the filter's partial products; hold +0.053 ns | R5 |
+| Core clock, caf_top, current flow | 7.5 ns | -0.038 ns routed before the ECO, flow's extraction; no sign-off | C1 (d9331e7) |
 | Flat timing across both levels | setup and hold met | **-0.305 ns** setup at slow in func; hold, shift and fast met | R5, `make flat-timing` |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2, P9 |
+| Cells per partition | about 17,000 | 16,995 with LANES = 3 | S2, C1 |
+| Cells of caf_top | ceiling 35,000 | 25,337 without buffers and ties, 26,065 with them | C1 synthesis |
 | Utilization of the top core | 52% at RTL freeze | 52% by construction of the die from the placed areas | T5 |
 | Tap arrival spread | 0.15 ns | 0.008 ns slow, 0.003 ns fast, extracted | R5, `make flat-timing` |
 | Insertion delay, pin to any register | 5.1 ns | 3.941 ns slow, 1.572 ns fast, extracted | R5, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | 0.561 ns slow, 0.262 ns fast, extracted | R5, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.00% partition, 1.35% top | P9, R5, `make level-reports` |
-| Static IR drop | 1.5% per level | both levels pass the ir check | P9, R5 |
+| Skew across the clk domain, both levels | 0.7 ns | 0.561 ns slow, 0.262 ns fast, extracted (C1 before routing: 0.350 ns slow) | R5, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.00% partition, 1.35% top (C1 tree stage: 1.60%) | P9, R5, `make level-reports` |
+| Static IR drop | 1.5% per level | both levels pass the ir check | P9, R5, C1 partition |
 | Scan flush of the final netlists | every chain | 11 of 11 chains pass | R5, `make scan-flush` |
-| Mutants | 85% of 30, 70% of 20 more | both levels pass; caf_top 86.7% (26 of 30) | P9, R5 |
+| Mutants | 85% of 30, 70% of 20 more | both levels pass; caf_top 86.7% (26 of 30) | P9, R5, C1 partition |
 | Coverage | 90% of lines and branches | both levels pass; 2 points in the power-cell clamp excluded with their reason | P9, R5 |
 
 ## Closed and open
@@ -46,40 +58,43 @@ Closed:
 - The specification, its review table, the bit-exact model and its cases,
   the RTL of both levels (frozen), and the twelve-run testbench, which passes
   and checks the request latency exactly.
-- caf_part: SIGNOFF PASS, 28 checks, its figures in runs/signoff.csv.
-- Both levels to GDS: clock trees (the top's scripted H with four mirrored
-  branches and its own branch balanced to the partitions), global and
-  detailed routing with antenna repair, a timing ECO and an electrical ECO
-  on extracted parasitics, fill, GDS, and the partition's hand-off views
-  (LEF, Liberty per corner in sessions of their own, netlist, SPEF, SDC).
+- caf_part: SIGNOFF PASS in P9, 28 checks, its figures in runs/signoff.csv.
+- Both levels to GDS in R5: clock trees (the top's scripted H with four
+  mirrored branches and its own branch balanced to the partitions), global
+  and detailed routing with antenna repair, ECOs on extracted parasitics,
+  fill, GDS, and the partition's hand-off views (LEF, Liberty per corner in
+  sessions of their own, netlist, SPEF, SDC).
 - caf_top at sign-off (R5): drc, lvs, routing, rtl, equiv, gatesim, clocks,
   crossings, structure, grid, ir, power, antenna, coverage, mutants, levels
   and record pass; its figures are in runs/signoff.csv.
-- Own checks on R5: scan flush, four-state reset, floorplan and layer rules,
-  tap spread, insertion delay, skew across both levels and hold-buffer share
+- Own checks on R5: scan flush, four-state reset, floorplan checks, tap
+  spread, insertion delay, skew across both levels and hold-buffer share
   pass (`make signoff-own`).
-- The four-state reset simulation, coverage at both levels, mutants at both
-  levels, and the scan flush of both final netlists.
+- Synthesis: ABC now maps against a binding 5.0 ns target without the
+  library's wire-load models, which had made its critical path read 100 ns
+  (plan, Synthesis). The plan gives the size by level and by unit (plan,
+  Size).
+- The top's estimates are scaled per corner as the extraction is; from tree
+  stage to routing the top lost 0.20 ns in C1 against 0.67 ns in R5.
+- The top tree's leaf split no longer puts buffers in series, and the tap
+  balance has room for the scaled estimates (skew 0.350 ns in C1).
 
 Open, each in signoff/pending with its figure:
-- caf_top slack: -0.130 ns at slow in func on 10 endpoints, all in the
-  filter's 4 x 16 partial products; hold met. Flat timing reads -0.305 ns on
-  the same paths with the flow's extraction.
-- caf_top electrical: the filter SRAM's A_DOUT[12] drives 68.6 fF (limit 64)
-  and one buffer on the scan enable's tree 302.2 fF (limit 300). The route
-  step's electrical ECO has no margin against sign-off's extraction and
-  cannot upsize a macro.
-- The top tree's leaf split comes back to two nets in every round and puts
-  five buffers in a row in front of each (10 of its 378 buffers in R5).
-- The H-tree's layers: the global router has one layer range for every clock
-  net that drives no register, so the top's own inner clock nets share
-  Metal5 and TopMetal1 with the H.
-- The kit's stricter antenna deck (the copy that counts only diodes and
-  drivers on the same metal) has not been run on the top's GDS.
-- `make signoff` from a clean checkout has not been run through in one go;
-  its stages were run one by one: both levels from d6af673 (the partition's
-  stages from f8ed2f2, whose partition flow is the same), and the top's GDS
-  streamed again with the stream script of 0e7a51c.
+- caf_top slack: -0.130 ns at sign-off (R5). C1 routed at -0.038 ns before
+  the ECO but did not reach sign-off.
+- caf_top electrical: two capacitance pins in R5. SRAM pin buffers and an
+  ECO that repairs to 90% of every limit are committed without a routed run.
+- flat_timing: -0.305 ns (R5).
+- routing_layers: the top's own clock nets below the H share TopMetal1 with
+  it, and one trunk net of the H runs on Metal4; the router gives every
+  clock net one layer range (plan, Clocking). `make layers-final` fails.
+- antenna_strict: the kit's stricter antenna deck finds 37 gates over 200 on
+  R5's GDS, all on partition inputs along their inner edges.
+- caf_part at the current flow: C1 failed one hold endpoint; see P11 in the runs table.
+- The route ECO rounds (7404a7f) have not run; `make signoff` from a clean
+  checkout has not reached SIGNOFF PASS at either level in one go.
+- The top tree's clusters still straddle the strip and the spine, and
+  legalization moves up to 240 of its buffers more than 20 um.
 
 ## Tools
 
