@@ -169,7 +169,9 @@ sign-off then read hold at -0.138 ns. With hold repaired in each round, C1's
 partition still read -0.086 ns on the same pin: the round's repair did not see
 the upsize, and the next round's hold buffer, estimated at +0.037 ns, read
 -0.104 ns once routed. The ECO now repairs hold to 0.08 ns in up to four
-rounds (P11).
+rounds. In P11 (7404a7f) the third round started clean, with hold at
++0.082 ns at the fast corner in the flow, and sign-off read setup +0.093 ns
+and hold +0.086 ns with every check passing but record.
 
 Routing layers of the clock
 ---------------------------

@@ -386,14 +386,14 @@ any hold repair. Areas are placed cell area plus macros, in um2.
    * - P11
      - caf_part
      - 7404a7f
-     - detailed route
+     - GDS and sign-off
+     - +0.093
      - 
-     - 
-     - 
+     - +0.086
      - 0
-     - 
-     - 
-     - not finished when this table was last written
+     - 0
+     - 348,050 cells (um2)
+     - every check passes but record, whose figures were P9's; hold repaired to 0.08 ns in three ECO rounds
 
 Records
 -------
