@@ -393,7 +393,7 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 348,050 cells (um2)
-     - every check passes but record, whose figures were P9's; hold repaired to 0.08 ns in three ECO rounds
+     - SIGNOFF PASS when run with --record (figures in signoff.csv); without it only record failed, on P9's figures; hold repaired to 0.08 ns in three ECO rounds
 
 Records
 -------

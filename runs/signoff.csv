@@ -1,18 +1,18 @@
 name,figure,value
 caf_part,bench_pair_interval_cycles,5
 caf_part,bench_request_latency_cycles,2288
-caf_part,cell_area_um2,347336
+caf_part,cell_area_um2,348051
 caf_part,core_area_um2,895813
 caf_part,die_area_um2,906990
 caf_part,excepted_endpoints,0
 caf_part,exceptions,4
-caf_part,hold_slack_ns,0.043025
+caf_part,hold_slack_ns,0.08573
 caf_part,period_ns,7.5
-caf_part,power_mw,13.1702
-caf_part,setup_slack_ns,0.299003
-caf_part,synth_cells,18455
+caf_part,power_mw,13.1622
+caf_part,setup_slack_ns,0.092673
+caf_part,synth_cells,17801
 caf_part,timed_endpoints,10604
-caf_part,wire_length_um,875907
+caf_part,wire_length_um,873480
 caf_top,bench_pair_interval_cycles,5
 caf_top,bench_request_latency_cycles,2288
 caf_top,cell_area_um2,596803

@@ -18,7 +18,7 @@ different commits:
   changed since: synthesis maps against a binding target, and its route ECO
   repairs to 90% of every electrical limit. One `make signoff` from a clean
   clone of d9331e7 (run C1) gave SIGNOFF FAIL on a single hold endpoint
-  (-0.086 ns at an SRAM data pin, after an upsize by that ECO). With the fix (7404a7f), partition run P11 passes every check of its `signoff run` (setup +0.093 ns, hold +0.086 ns) but record, whose figures were still P9's; see the runs table for whether they were recorded.
+  (-0.086 ns at an SRAM data pin, after an upsize by that ECO). With the fix (7404a7f), partition run P11 ends in SIGNOFF PASS (setup +0.093 ns, hold +0.086 ns), its figures recorded in runs/signoff.csv; it ran on its own, not within a whole `make signoff`.
 - `caf_top` had its last full `signoff run` on R5 (d6af673): setup -0.130 ns
   on 10 endpoints and two capacitance limits, the rest passing. In C1 it
   routed with no violations at -0.038 ns setup before any ECO (the flow's
@@ -33,8 +33,7 @@ misses by cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, caf_part, slow corner | 7.5 ns | setup +0.299 ns, hold +0.043 ns at sign-off; SIGNOFF PASS | P9 |
-| Core clock, caf_part, current flow | 7.5 ns | setup +0.090 ns, **hold -0.086 ns** at sign-off (1 endpoint) in C1 (d9331e7); setup +0.093 ns, hold +0.086 ns in P11 (7404a7f) | C1, P11 |
+| Core clock, caf_part, current flow | 7.5 ns | setup +0.090 ns, **hold -0.086 ns** at sign-off (1 endpoint) in C1 (d9331e7); setup +0.093 ns, hold +0.086 ns in P11 (7404a7f), SIGNOFF PASS | C1, P11 |
 | Core clock, caf_top, slow corner, routed | 7.5 ns | **-0.130 ns** at sign-off, 10 endpoints in the filter's partial products; hold +0.053 ns | R5 |
 | Core clock, caf_top, current flow | 7.5 ns | -0.038 ns routed before the ECO, flow's extraction; no sign-off | C1 (d9331e7) |
 | Flat timing across both levels | setup and hold met | **-0.305 ns** setup at slow in func; hold, shift and fast met | R5, `make flat-timing` |
@@ -58,7 +57,7 @@ Closed:
 - The specification, its review table, the bit-exact model and its cases,
   the RTL of both levels (frozen), and the twelve-run testbench, which passes
   and checks the request latency exactly.
-- caf_part: SIGNOFF PASS in P9, 28 checks, its figures in runs/signoff.csv.
+- caf_part: SIGNOFF PASS in P11 at 7404a7f (and earlier in P9), its figures in runs/signoff.csv.
 - Both levels to GDS in R5: clock trees (the top's scripted H with four
   mirrored branches and its own branch balanced to the partitions), global
   and detailed routing with antenna repair, ECOs on extracted parasitics,
@@ -90,7 +89,7 @@ Open, each in signoff/pending with its figure:
   clock net one layer range (plan, Clocking). `make layers-final` fails.
 - antenna_strict: the kit's stricter antenna deck finds 37 gates over 200 on
   R5's GDS, all on partition inputs along their inner edges.
-- caf_part at the current flow: C1 failed one hold endpoint; P11 at 7404a7f passes, but not within a whole `make signoff`.
+- caf_part passed in P11 on its own; C1, the last whole `make signoff`, failed one hold endpoint before that fix.
 - The route ECO rounds (7404a7f) have not run; `make signoff` from a clean
   checkout has not reached SIGNOFF PASS at either level in one go.
 - The top tree's clusters still straddle the strip and the spine, and
