@@ -9,7 +9,7 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top routed](runs/caf_top_6_final.png)
+![caf_top routed, run R5](runs/caf_top_6_final.png)
 
 The design is **not signed off**. The best figures of each level come from
 different commits:
@@ -107,6 +107,7 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
 
     bash .ci/run              # the test command: CI's checks, about 17 minutes
     make signoff              # both levels to GDS, signoff at each, own checks
+    make signoff SIGNOFF_ARGS=--record   # the same, recording the figures
     make part-gds             # caf_part to GDS
     make part-views PART_ABSTRACT_FROM=6_final   # its hand-off views
     make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
