@@ -32,7 +32,7 @@ RTL freeze and die
 At freeze the placed partition held 324,400 um2 of cells and the top
 522,100 um2. With 733,674 um2 of SRAM, 52% of the core asks for 4.91 mm2,
 so the die went from 2,690.4 x 2,017.8 um to 2,577.6 x 1,933.2 um and each
-partition to 1,038.72 x 876.96 um. The top's T is then 59.7% full (T5).
+partition to 1,038.72 x 873.18 um. The top's T is then 59.7% full (T5).
 
 Partition route
 ---------------
