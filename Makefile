@@ -12,10 +12,12 @@ help:
 	@echo "stages:  part-synth part-floorplan part-pdn part-place part-cts part-groute part-route part-final part-gds part-abstract"
 	@echo "         top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final top-gds"
 	@echo "checks:  ci signoff"
+	@echo "views:   handoff handoff-part handoff-top"
 
 include flow/part.mk
 include flow/top.mk
 include flow/reports.mk
+include flow/handoff.mk
 
 # CONTINUOUS INTEGRATION
 # Model self-test and case files, sign-off of the sources and bench at both
