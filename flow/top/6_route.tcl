@@ -249,10 +249,6 @@ if {$step eq "detail"} {
     set ::env(EXTRACT_MARGIN) 0.9
     exec openroad -no_init -exit flow/extract.tcl >@ stdout 2>@ stderr
     unset ::env(EXTRACT_MARGIN)
-    # Nets that the resizer changes are estimated from placement. From the
-    # global route they stopped the resizer where antenna repair had added a
-    # pin that the route does not reach (RSZ-0074).
-    estimate_parasitics -placement
     read_spef -corner slow $output_dir/6_route_check_margin.spef
     read_spef -corner fast $output_dir/6_route_check_fast.spef
     set drivers [electrical_violators]
@@ -272,13 +268,23 @@ if {$step eq "detail"} {
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
+    # Nets that the resizer changes are estimated from placement. From the
+    # global route they stopped the resizer where antenna repair had added a
+    # pin that the route does not reach (RSZ-0074). The estimate comes after
+    # fill removal, which otherwise leaves it stale (EST-0104), and the
+    # extracted wires are read over it again.
+    estimate_parasitics -placement
+    read_spef -corner slow $output_dir/6_route_check_slow.spef
+    read_spef -corner fast $output_dir/6_route_check_fast.spef
     if {$setup_wns < 0.1} {
       # Sizing and pin swaps only: rebuffering strung 40 buffers on one
       # filter path, and the chains cannot be removed while the route is open.
       repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
     }
-    if {$hold_wns < 0.03} {
-      repair_timing -hold -hold_margin 0.03 -verbose
+    # A hold buffer estimated at +0.037 ns read -0.104 ns in the partition
+    # once routed and extracted, so hold is repaired to 0.08 ns.
+    if {$hold_wns < 0.08} {
+      repair_timing -hold -hold_margin 0.08 -verbose
     }
     # Upsizing comes after repair: the resizer rebuilds a changed net from
     # the global route, which no longer reaches a swapped cell's pins
