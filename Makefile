@@ -16,6 +16,7 @@ help:
 include flow/part.mk
 include flow/top.mk
 include flow/reports.mk
+include flow/budgets.mk
 
 # CONTINUOUS INTEGRATION
 # Model self-test and case files, sign-off of the sources and bench at both
