@@ -83,7 +83,7 @@ signoff-top:
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
 .PHONY: floorplan-final layers-final
-signoff-own: ci-reset scan-flush level-reports flat-timing floorplan-final layers-final
+signoff-own: ci-reset scan-flush level-reports flat-timing budgets floorplan-final layers-final
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
