@@ -279,7 +279,9 @@ if {$step eq "detail"} {
     if {$setup_wns < 0.1} {
       # Sizing and pin swaps only: rebuffering strung 40 buffers on one
       # filter path, and the chains cannot be removed while the route is open.
-      repair_timing -setup -setup_margin 0.1 -skip_buffering -verbose
+      # Buffer removal crashed in its slew estimate on the routed top
+      # (Resizer::stitchTrees), and a clone would need routing of its own.
+      repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
     }
     # A hold buffer estimated at +0.037 ns read -0.104 ns in the partition
     # once routed and extracted, so hold is repaired to 0.08 ns.
