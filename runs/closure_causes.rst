@@ -45,12 +45,18 @@ Run   Tree stage Global route     Global route repaired Routed, before ECO
 R5    +0.388     -0.492           -0.396                -0.278
 R10   +0.230     -0.681           -0.599                -0.169
 C1    +0.160     -0.719           -0.392                -0.038
+C2    +0.327     -2.217           -0.482                -0.110
 ===== ========== ================ ===================== ==================
 
 Slow-corner setup WNS in ns with the flow's own extraction. R10 ran the top
 against R5's partition views, C1 against its own partition. From the tree
 stage to the routed database R5 lost 0.67 ns, R10 0.40 ns and C1 0.20 ns, and
-C1 routed at -0.038 ns before any ECO.
+C1 routed at -0.038 ns before any ECO. C2's -2.217 ns at global route is one
+net, the ``s_axis_tvalid`` path into ``pair_data[45]``, whose last gate took
+3.2 ns on a detoured route; without the partition edge diodes (G1) the same
+tree database read -0.726 ns. Repair fixed that net, and C2's worst paths
+after repair run through the top's long inner clock nets (see Clock nets in
+global route).
 
 Synthesis delay target
 ----------------------
@@ -150,9 +156,39 @@ In R10 and C1 the first round's setup repair stopped:
 The resizer estimated the nets it changed from the global route kept in the
 session, which antenna repair had left short of a pin. The rounds now
 estimate changed nets from placement before reading the extraction, and
-upsize drivers after repair rather than before (7404a7f). This has not been
-run since, so the ECO rounds, the 90% margin and the SRAM pin buffers have
-no routed result yet.
+upsize drivers after repair rather than before (7404a7f).
+
+That order failed in turn. R11 routed C1's global route again at 549d4c5
+and stopped in the first round's setup repair:
+
+.. code-block:: text
+
+   eco 1 routed slow: setup WNS -0.038 TNS -0.075, hold WNS -0.004 TNS -0.005 ns
+   [ERROR EST-0104] inconsistent parasitics state
+
+The placement estimate came before fill removal, whose database edits left
+it stale when the resizer opened its incremental session. The estimate now
+follows fill removal and the start of the incremental route, and the
+extraction is read over it again (5418019). E1 ran that sequence alone on
+R11's routed database: setup went from -0.038 to +0.103 ns, and 41 hold
+buffers took hold from -0.045 to +0.030 ns at the fast corner. Hold is now
+repaired to 0.08 ns, as in the partition.
+
+C2 then routed at -0.110 ns setup and -0.068 ns hold (fast), and its first
+round's setup repair crashed in the resizer's buffer removal:
+
+.. code-block:: text
+
+   rsz::Resizer::stitchTrees(...)
+   rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+   rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+``-skip_buffering`` leaves buffer removal and gate cloning in the move
+sequence. Both are now skipped, so the round only sizes and swaps pins
+(24055c7). E2 ran the round alone on C2's routed database: eight endpoints,
+six cells upsized and nine pin swaps took setup to +0.018 ns (the resizer
+reported it could not reach the 0.1 ns margin), and 151 hold buffers took
+hold to +0.080 ns.
 
 Electrical limits
 -----------------
@@ -191,6 +227,47 @@ network and not from the net's type. With the inner clock nets typed as
 signals before global routing on R5's tree database, 1,283 of 2,736 of them
 still got TopMetal1 guides. We found no per-net layer range in the router,
 so the item stays open.
+
+Clock nets in global route
+--------------------------
+
+After repair at global route, C2's worst path (``u_fft.second_in_im[2]`` to
+``u_fft.x_hold_re[49]``, -0.482 ns) launched 0.96 ns later than it captured.
+Its launch branch passes the long-wire buffer ``wire14607``
+(``sg13g2_buf_16``), which took 1.073 ns against 0.255 ns for the capture
+branch's. The net into it, ``clknet_6_59_0_clknet_core_regs``, spans
+1,309 um from the tree's sixth level to the spine's west edge, and its
+guides lay 1,008 um on Metal2 and 317 um on Metal1. Twenty-five such
+buffers sit at x = 1,074 um, fed by sixth-level nets of 700 to 1,300 um.
+
+The flow asks for the clock range Metal5 to TopMetal1 on every clock net
+that drives no register. We read the guides of those nets on C2's tree
+database after a global route alone (G1, the flow's settings):
+
+========== ================= ==========================
+Layer      G1, signals from  G3, signals from Metal2
+           Metal1 (mm)       (mm)
+========== ================= ==========================
+Metal1     52                51
+Metal2     52                51
+Metal3     56                49
+Metal4     193               49
+Metal5     113               142
+TopMetal1  82                237
+========== ================= ==========================
+
+About 50 mm on each lower layer are the pin stacks. With signals allowed on
+Metal1, the router left most of the inner tree on Metal4 and below (C1's
+route was the same, with 281 inner nets over 100 um below Metal5). With
+signals from Metal2 (G3) it kept them on the clock layers, but TopMetal1
+then overflowed by 10,988 (11,834 in all), detoured filter nets took
+setup to -4.438 ns, and hold improved to -0.176 ns. The top's own tree has
+about 400 mm of inner nets, more than Metal5 and TopMetal1 hold beside the
+H and the grid, so it belongs on the signal layers, as the plan says, and
+the H alone on the clock layers. The router cannot give the two different
+ranges, so the flow keeps its settings and the routing layer item stays
+open. The long sixth-level nets come from the clusters that straddle the
+strip and the spine (The top's clock tree).
 
 Antenna
 -------
