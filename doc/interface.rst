@@ -64,9 +64,10 @@ its high 12 bits, both two's complement. Pairs must be at least 5 cycles apart
 A pair with ``s_axis_tuser`` high restarts the frame phase, so that it becomes
 branch 0 of a new filter-bank frame. A partial frame before it is dropped.
 Such a pair also starts the window that was last requested, if the block is
-waiting for one (see "Search sequence"). At any other time it only restarts
-the frame phase and, during the warm-up or dwell of a window, restarts that
-window from its first warm-up segment.
+waiting for one, which it is from the first ``clk`` edge after the edge that
+completed the request transfer (see "Window request"). At any other time it
+only restarts the frame phase and, during the warm-up or dwell of a window,
+restarts that window from its first warm-up segment.
 
 Window request
 --------------
@@ -93,6 +94,14 @@ window: the path from the filter to the request register runs on a fixed
 schedule (plan, Request latency), and the capture controller may prefetch up
 to 2,600 cycles.
 
+``req_ready`` is ignored while ``req_valid`` is low. Only one request is
+outstanding at a time, because the next one follows the dwell of the window
+that this one asks for, so the capture controller may hold ``req_ready`` low
+for as long as it needs. Pairs are still taken meanwhile, and a pair with
+``s_axis_tuser`` only restarts the frame phase. This holds also for such a pair
+taken on the same edge as the transfer. The window starts with the first pair
+with ``s_axis_tuser`` taken on a later edge.
+
 Candidate stream
 ----------------
 
@@ -116,6 +125,12 @@ Entries are ranked by power, higher first. Equal powers are ranked by lower
 subband, then lower lag. The lag counts against the bulk delay of the final
 window, which the register ``RESULT_BULK`` gives.
 
+``m_axis_tready`` is ignored while ``m_axis_tvalid`` is low, so the sink may
+hold it at either level, also while the lists of a search land. The candidates
+are sent only after the last window of a search, and the core takes no start
+while a beat waits (``STATUS.busy`` stays high), so a new list cannot meet a
+waiting stream.
+
 AHB-Lite subordinate
 --------------------
 
@@ -124,6 +139,12 @@ exception below. A transfer is taken when ``hsel``, ``hready`` and
 ``htrans[1]`` are high at a rising edge of ``hclk``. Only 32-bit accesses are
 supported. A write with ``hsize`` other than 2 changes nothing, and a read of
 an unmapped address returns 0. ``haddr[1:0]`` is ignored.
+
+Transfers take effect in bus order. A write changes its register at the end of
+its data phase, so the next transfer already sees the new value, and of two
+writes to one register the later one wins. A read returns the register as it
+stands in its data phase. A transfer whose address phase ends while
+``hresetn`` is low is not taken.
 
 The exception is a write to ``CTRL`` while the clock-domain crossing is held in
 reset by ``rst_n`` (see "Resets"). It is answered with the two-cycle ERROR
@@ -153,12 +174,19 @@ Offset  Name             Access Fields
 Every RW register resets to 0 on ``hresetn``, except ``LEVELS``, which resets
 to 1, and ``DWELL``, which resets to dwell 1 and warm-up 7. Unused bits read 0.
 A read of ``RESULT_BULK`` returns the bulk delay of the final window of the
-search that last raised done, and 0 after ``hresetn``.
+search that last raised done, and 0 after ``hresetn``. A completion that sets
+``IRQ_STATUS.done`` loads ``RESULT_BULK`` in the same ``hclk`` cycle. If a
+write of 1 to ``IRQ_STATUS.done`` has its data phase in that cycle, the
+completion wins and done stays set.
 
 ``STATUS.busy`` is the core's busy level through a two-stage synchronizer.
-``STATUS.start pending`` is high from an accepted start until the core takes
-it. ``STATUS.refused`` is set by a refused start and cleared by writing 1 to
-bit 2. ``STATUS.reason`` holds the reason of the last refused start:
+It falls one to four ``hclk`` cycles before the completion of the search
+reaches ``IRQ_STATUS.done`` and ``RESULT_BULK``, so software must wait for
+done, not for busy, before it reads the result. ``STATUS.start pending`` is
+high from an accepted start until the core takes it, and a read right behind
+the ``CTRL`` write already shows it. ``STATUS.refused`` is set by a refused
+start and cleared by writing 1 to bit 2. ``STATUS.reason`` holds the reason of
+the last refused start:
 
 ====== ========================================================================
 Reason Start refused because
@@ -185,9 +213,18 @@ A write of 1 to ``CTRL.start`` that passes every check copies ``BULK_DELAY``,
 ``MASK``, ``GRID``, ``DWELL``, ``LEVELS`` and ``REQUANT`` into a holding
 register and raises the start request to the core. The holding register is in
 no reset and changes only on an accepted start, so writes to the parameter
-registers after the start apply to the next search. A start written while a
-search runs stays pending until the core has finished that search and its
-completion has been handed over.
+registers after the start apply to the next search. A parameter write ahead of
+the ``CTRL`` write in bus order counts for that start even when the two are
+back to back, and one right behind it does not. Writes while a search runs or
+while a start is pending reach neither of them.
+
+A start written while a search runs stays pending until the core has finished
+that search and its completion has been handed over. ``irq`` for the finished
+search is therefore up before the next search sends its first request. A start
+that is written as a completion arrives is treated like any other start.
+
+Writing 0 to ``CTRL`` does nothing. There is no stop command, and only
+``rst_n`` ends a search early.
 
 The core then:
 
@@ -247,13 +284,34 @@ of the clock-domain crossing, which cancels a pending start. It leaves the
 registers and ``IRQ_STATUS`` alone. A start write whose address phase falls
 while that clear is applied gets the ERROR response.
 
+The clear follows each edge of ``rst_n`` by two ``hclk`` edges, so the outcome
+of a start near ``rst_n`` depends on the edge on which its address phase ends.
+Edges are counted from the edge of ``rst_n``, edge 1 being the first ``hclk``
+edge after it.
+
+============================================== ======== =====================================
+Address phase of the start ends on             Response Outcome
+============================================== ======== =====================================
+an edge before ``rst_n`` falls                 OKAY     cancelled, or abandoned if taken
+edge 1 or 2 after the fall                     OKAY     cancelled, no flag and no search
+edge 3 after the fall to edge 2 after the rise ERROR    refused with reason 8
+edge 3 after the rise or later                 OKAY     taken as usual
+============================================== ======== =====================================
+
+Either boundary of the ERROR span can move one edge later when the
+synchronizer takes ``rst_n`` late. No start written before or during ``rst_n``
+survives it, and one that is cancelled leaves ``STATUS`` idle with no refused
+flag.
+
 ``hresetn`` resets the registers, ``IRQ_STATUS`` and the AHB side of the
 crossing. Through a two-stage reset synchronizer in the ``clk`` domain it also
 clears the core side of the crossing, so a start that the core has not yet
 taken is cancelled. A search that the core has already taken runs on with its
 own copy of the parameters and sends its candidates, but raises no
 ``IRQ_STATUS.done``. A start written after ``hresetn`` waits until that search
-has ended.
+has ended. A start in the first cycle after ``hresetn`` is checked against the
+reset values, so it is refused with reason 1 (stride 0). The parameters must
+be written again before a start.
 
 Both synchronizers assert and release their clear on an edge of the receiving
 clock. In ``test_mode`` they are bypassed, so both resets act directly.

@@ -687,24 +687,15 @@ module caf_tb;
   end
 
   // CAPTURE CONTROLLER AND SINK
-  int  req_ready_mode;                     // 0 always ready, 1 held low a few hundred cycles a request
-  int  m_ready_mode;                       // 0 always ready, 1 pseudo-random
-  int  req_hold;
+  int  req_ready_mode;                     // 0 always ready, 1 driven by the stream player
+  int  m_ready_mode;                       // 0 always ready, 1 pseudo-random, 2 driven by the test
 
   always @(posedge clk) begin
     #(CLK_DRIVE);
     if (!junk_on) begin
-      if (req_ready_mode == 0) begin
-        req_ready = 1'b1;
-      end else if (req_ready) begin
-        req_ready = 1'b0;
-        req_hold = 200 + int'($urandom_range(300));
-      end else if (req_valid) begin
-        if (req_hold > 0) req_hold--;
-        else req_ready = 1'b1;
-      end
+      if (req_ready_mode == 0) req_ready = 1'b1;
       if (m_ready_mode == 0) m_axis_tready = 1'b1;
-      else m_axis_tready = ($urandom_range(99) < 45);
+      else if (m_ready_mode == 1) m_axis_tready = ($urandom_range(99) < 45);
     end
   end
 
@@ -717,6 +708,7 @@ module caf_tb;
   int  player_index;
   int  setups_done;
   bit  setup_hold;                         // keeps the case's setup writes back
+  int  tusers_on_handshake;
 
   task automatic program_case(input int slot, input bit back_to_back);
     while (setup_hold) @(posedge hclk);
@@ -754,6 +746,34 @@ module caf_tb;
     s_axis_tdata = {16'($urandom), 32'($urandom)};
   endtask
 
+  // Pairs played while a request waits: one with tuser every 16 pairs, the
+  // last of them on the edge that takes the request, and then a window's
+  // length of pairs without tuser. If any of those with tuser started the
+  // window, it would run to its end on these pairs and give other candidates.
+  task automatic play_filler(input int slot, input int s);
+    int taken;
+    int length;
+    logic [31:0] dwell;
+    taken = search_req_taken[s];
+    dwell = setup_value(slot, REG_DWELL);
+    length = 49 + 512 * (int'(dwell[19:16]) + int'(dwell[10:0])) + 16;
+    extend_deadline(real'(length) * 5.0 * clk_period);
+    for (int n = 0; n < length && !player_stop; n++) begin
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, 16'($urandom)};
+      s_axis_tuser = (n <= 48 && n % 16 == 0);
+      if (n == 48) req_ready = 1'b1;
+      @(posedge clk);
+      #(CLK_DRIVE);
+      drop_pair();
+      req_ready = 1'b0;
+      repeat (4) @(posedge clk);
+      #(CLK_DRIVE);
+    end
+    if (search_req_taken[s] != taken + 1) fail("request not taken on the edge of a pair with tuser");
+    else tusers_on_handshake++;
+  endtask
+
   // Plays pairs first..last of a case, one every 5 cycles. In check mode a
   // window's first pair finds its request taken; in stall mode it waits for
   // that, as the capture controller does.
@@ -779,6 +799,7 @@ module caf_tb;
       for (int k = 0; k < case_levels[slot]; k++) begin
         if (i == case_tuser_pair[slot][k]) begin
           if (stall) begin
+            if (req_ready_mode == 1) req_ready = 1'b1;
             wait_request_taken(s, k + 1);
           end else if (search_req_taken[s] <= k) begin
             fail($sformatf("request %0d of %s not taken before pair %0d, the first of its window", k,
@@ -787,6 +808,10 @@ module caf_tb;
         end
       end
       if (player_stop) break;
+      if (req_ready_mode == 1 && req_valid && search_req_taken[s] < case_levels[slot]
+          && i < case_tuser_pair[slot][search_req_taken[s]]) begin
+        play_filler(slot, s);
+      end
       s_axis_tvalid = 1'b1;
       s_axis_tdata = stream_mem[slot][i][47:0];
       s_axis_tuser = stream_mem[slot][i][48] | (tuser_first && i == first);
@@ -796,6 +821,7 @@ module caf_tb;
       @(posedge clk);
       #(CLK_DRIVE);
       drop_pair();
+      if (req_ready_mode == 1) req_ready = 1'b0;
       if (setup && i == case_setup_pair[slot]) begin
         fork
           program_case(slot, back_to_back);
@@ -1067,6 +1093,136 @@ module caf_tb;
     check_completion(0);
   endtask
 
+  // Plays a case with m_axis_tready low, then takes seven candidate beats and
+  // leaves the last one waiting.
+  task automatic run_to_last_beat(input int slot, output int s);
+    int n;
+    @(posedge clk);
+    #(CLK_DRIVE);
+    m_ready_mode = 2;
+    m_axis_tready = 1'b0;
+    s = expect_search(slot, 1'b1);
+    play_stream(slot, s, 0, case_pairs[slot] - 1, 1'b0, 1'b1, 1'b0);
+    n = 0;
+    while (!m_axis_tvalid && n < 60000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!m_axis_tvalid) abort_run($sformatf("no candidate beat from %s", case_name[slot]));
+    #(CLK_DRIVE);
+    m_axis_tready = 1'b1;
+    repeat (7) @(posedge clk);
+    #(CLK_DRIVE);
+    m_axis_tready = 1'b0;
+    @(posedge clk);
+    if (search_cands[s] != 7) fail($sformatf("%0d candidate beats taken, expected 7", search_cands[s]));
+  endtask
+
+  task automatic take_last_beat();
+    @(posedge clk);
+    #(CLK_DRIVE);
+    m_axis_tready = 1'b1;
+    @(posedge clk);
+    #(CLK_DRIVE);
+    m_axis_tready = 1'b0;
+  endtask
+
+  // A clear of IRQ_STATUS.done in every cycle while the completion arrives.
+  // The completion wins its cycle, so irq is high for exactly one cycle.
+  task automatic test_completion_clear();
+    int s;
+    int irq_cycles;
+    bit burst_done;
+    load_case(0, case_choice == "" ? "ties" : case_choice);
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    run_to_last_beat(0, s);
+
+    ahb_acquire();
+    repeat (16) ahb_push(1'b1, REG_IRQ_STATUS, 32'h1);
+    irq_cycles = 0;
+    burst_done = 1'b0;
+    fork
+      begin
+        ahb_execute();
+        burst_done = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        take_last_beat();
+      end
+      while (!burst_done) begin
+        @(posedge hclk);
+        if (h_pre_irq) irq_cycles++;
+      end
+    join
+    foreach (ahb_ops[i]) if (ahb_ops[i].error) fail("ERROR response to a clear of IRQ_STATUS");
+    ahb_release();
+
+    if (search_cands[s] != 8) fail("last candidate beat not taken");
+    if (irq_cycles != 1) fail($sformatf("irq high for %0d cycles under a clear in every cycle, expected 1", irq_cycles));
+    irq_allowed = 1'b0;
+    reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the clears");
+    reg_expect(REG_RESULT_BULK, {8'h00, case_result_bulk[0][23:0]}, 32'hFFFF_FFFF, "RESULT_BULK after the clears");
+    reg_expect(REG_STATUS, 32'h0, STATUS_FLAGS, "STATUS after the search");
+  endtask
+
+  // STATUS read in every cycle while the completion arrives. Busy falls on
+  // the AHB side before done is set, by the margin that the interface gives.
+  task automatic test_busy_done();
+    int s;
+    int edges;
+    int irq_edge;
+    int idle_read;
+    int lead;
+    bit burst_done;
+    load_case(0, case_choice == "" ? "dwell3" : case_choice);
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    run_to_last_beat(0, s);
+
+    ahb_acquire();
+    repeat (20) ahb_push(1'b0, REG_STATUS, 32'h0);
+    edges = 0;
+    irq_edge = -1;
+    burst_done = 1'b0;
+    fork
+      begin
+        ahb_execute();
+        burst_done = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        take_last_beat();
+      end
+      while (!burst_done) begin
+        @(posedge hclk);
+        if (h_pre_irq && irq_edge < 0) irq_edge = edges;
+        edges++;
+      end
+    join
+
+    // read k returns the value of the cycle before edge k + 2 of the burst
+    idle_read = -1;
+    foreach (ahb_ops[k]) begin
+      if (ahb_ops[k].error) fail("ERROR response to a read of STATUS");
+      if ((ahb_ops[k].data & STATUS_FLAGS) == 0) begin
+        if (idle_read < 0) idle_read = k;
+      end else if (idle_read >= 0 || ahb_ops[k].data !== STATUS_BUSY) begin
+        fail($sformatf("STATUS read %0d of the burst is %h", k, ahb_ops[k].data));
+      end
+    end
+    ahb_release();
+    if (idle_read < 0 || irq_edge < 0) begin
+      fail("busy did not fall or irq did not rise within the burst");
+    end else begin
+      lead = irq_edge - idle_read - 2;
+      $display("STATUS.busy reads 0 %0d hclk cycles before irq rises", lead);
+      if (lead < 1 || lead > 4) fail("busy and done out of the order that the interface gives");
+    end
+    check_completion(0);
+  endtask
+
   // several cases one after the other from a single bring-up
   task automatic test_case_sequence(input string names [$]);
     int s;
@@ -1118,9 +1274,65 @@ module caf_tb;
                    "second start while one is pending");
         reg_write(REG_STATUS, STATUS_REFUSED);
         reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_FLAGS, "STATUS after clearing refused");
+
+        // a start that fails a parameter check gives that reason, not reason 7
+        reg_write(REG_MASK, 32'h0);
+        reg_write(REG_CTRL, 32'h1);
+        reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING | STATUS_REFUSED | (4 << 8), STATUS_FLAGS | STATUS_REASON,
+                   "start with an empty mask while one is pending");
+        reg_write(REG_STATUS, STATUS_REFUSED);
+
+        // new parameters and a CTRL write of 0 reach neither the search nor the pending start
+        for (logic [11:0] addr = REG_BULK_DELAY; addr <= REG_REQUANT; addr += 4) begin
+          reg_write(addr, setup_value(0, addr) ^ 32'h0000_0303);
+        end
+        reg_write(REG_CTRL, 32'h0);
+        check_rw_registers("parameters written during a search");
+        reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_FLAGS, "STATUS after writes during a search");
+
+        // the sink holds m_axis_tready low from before the last list lands
+        @(posedge clk);
+        #(CLK_DRIVE);
+        m_ready_mode = 2;
+        m_axis_tready = 1'b0;
       end
     join
+
+    // the stream waits with the pending start behind it
+    begin
+      int n = 0;
+      while (!m_axis_tvalid && n < 60000) begin
+        @(posedge clk);
+        n++;
+      end
+    end
+    if (!m_axis_tvalid) fail("no candidate beat");
+    for (int n = 0; n < 1500; n++) begin
+      @(posedge clk);
+      if (req_valid) begin
+        fail("request of the pending start while the first candidate beat waits");
+        break;
+      end
+    end
+    reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_FLAGS, "STATUS while the first candidate beat waits");
+    if (search_cands[s] != 0) fail($sformatf("%0d candidate beats taken with m_axis_tready low", search_cands[s]));
+    m_ready_mode = 0;
     wait_search_done(s);
+
+    // the pending start is taken once the completion has been handed over, so
+    // irq is up before its request rises
+    begin
+      int req_at = -1;
+      int irq_at = -1;
+      for (int n = 1; n <= 400 && (req_at < 0 || irq_at < 0); n++) begin
+        @(negedge clk);
+        if (req_at < 0 && req_valid) req_at = n;
+        if (irq_at < 0 && irq === 1'b1) irq_at = n;
+      end
+      $display("after the last candidate beat: irq in cycle %0d, request of the pending start in cycle %0d", irq_at, req_at);
+      if (req_at < 0) fail("no request from the pending start");
+      else if (irq_at < 0 || req_at < irq_at) fail("the pending start sent its request before irq rose");
+    end
     check_completion(0, 1'b1);
 
     // the pending start runs next and is cut short by rst_n
@@ -1168,12 +1380,18 @@ module caf_tb;
     load_case(0, case_choice == "" ? "workload" : case_choice);
     bring_up();
     reg_write(REG_IRQ_ENABLE, 32'h1);
+    @(posedge clk);
+    #(CLK_DRIVE);
     req_ready_mode = 1;
+    req_ready = 1'b0;
     m_ready_mode = 1;
     run_case(0, 1'b1, s);
     check_completion(0);
     if (req_stall_cycles < 200 * case_levels[0]) fail($sformatf("requests waited only %0d cycles", req_stall_cycles));
     if (cand_stall_cycles == 0) fail("no candidate beat waited for m_axis_tready");
+    if (tusers_on_handshake != case_levels[0]) begin
+      fail($sformatf("%0d of %0d requests taken on a pair with tuser", tusers_on_handshake, case_levels[0]));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1244,6 +1462,96 @@ module caf_tb;
     play_stream(0, fresh, 0, case_pairs[0] - 1, 1'b0, 1'b1, 1'b0);
     wait_search_done(fresh);
     check_completion(0);
+
+    // starts on the hclk edges around each edge of rst_n
+    write_case_parameters(0);
+    for (int edge_number = 0; edge_number <= 4; edge_number++) start_near_rst_n(1'b0, edge_number);
+    for (int edge_number = 1; edge_number <= 4; edge_number++) start_near_rst_n(1'b1, edge_number);
+  endtask
+
+  // One start whose address phase ends on the given hclk edge after an edge
+  // of rst_n, edge 0 being the last one before it.
+  task automatic start_near_rst_n(input bit rise, input int edge_number);
+    int s;
+    bit error;
+    bit ran;
+    bit error_allowed;
+    bit okay_allowed;
+    real fall_time;
+    string what;
+    what = $sformatf("start on hclk edge %0d after rst_n %s", edge_number, rise ? "rises" : "falls");
+    ahb_acquire();
+    ahb_push(1'b1, REG_CTRL, 32'h1);
+    if (rise) begin
+      @(posedge clk);
+      #(CLK_DRIVE);
+      rst_n = 1'b0;
+      abandon_searches();
+      #(RST_N_MIN);
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+      @(posedge clk);
+      #(CLK_DRIVE);
+      rst_n = 1'b1;
+      s = expect_search(0, 1'b0);
+      repeat (edge_number - 1) @(posedge hclk);
+      #(HCLK_DRIVE);
+      ahb_execute(1'b1);
+    end else begin
+      @(posedge hclk);
+      #(HCLK_DRIVE);
+      if (edge_number == 0) begin
+        fork
+          ahb_execute(1'b1);
+          begin
+            @(posedge hclk);
+            @(posedge clk);
+            #(CLK_DRIVE);
+            rst_n = 1'b0;
+            fall_time = $realtime;
+          end
+        join
+      end else begin
+        @(posedge clk);
+        #(CLK_DRIVE);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        repeat (edge_number - 1) @(posedge hclk);
+        #(HCLK_DRIVE);
+        ahb_execute(1'b1);
+      end
+      abandon_searches();
+      do @(posedge clk); while ($realtime + CLK_DRIVE - fall_time < RST_N_MIN);
+      #(CLK_DRIVE);
+      rst_n = 1'b1;
+      s = expect_search(0, 1'b0);
+    end
+    error = ahb_ops[0].error;
+    ahb_release();
+
+    // outcome
+    wait_crossing_clear();
+    for (int n = 0; n < 300 && search_req_seen[s] == 0; n++) @(posedge clk);
+    ran = search_req_seen[s] > 0;
+    error_allowed = rise ? edge_number <= 3 : edge_number >= 3;
+    okay_allowed = rise ? edge_number >= 3 : edge_number <= 3;
+    if (error && !error_allowed) fail({what, ": ERROR response"});
+    if (!error && !okay_allowed) fail({what, ": OKAY response"});
+    if (ran && (error || !rise)) fail({what, ": a search followed"});
+    if (!ran && !error && rise) fail({what, ": no search followed an OKAY response"});
+    if (error) begin
+      reg_expect(REG_STATUS, STATUS_REFUSED | (8 << 8), STATUS_FLAGS | STATUS_REASON, what);
+      reg_write(REG_STATUS, STATUS_REFUSED);
+    end else begin
+      reg_expect(REG_STATUS, ran ? STATUS_BUSY : 32'h0, STATUS_FLAGS, what);
+    end
+    if (error) $display("%s: ERROR", what);
+    else if (ran) $display("%s: OKAY, search runs", what);
+    else $display("%s: OKAY, start cancelled", what);
+    if (ran) begin
+      pulse_rst_n(RST_N_MIN);
+      wait_crossing_clear();
+    end
   endtask
 
   task automatic test_ahb_reset();
@@ -1497,6 +1805,34 @@ module caf_tb;
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the search that hresetn cut off");
     reg_expect(REG_RESULT_BULK, 32'h0, 32'hFFFF_FFFF, "RESULT_BULK after hresetn");
     reg_expect(REG_STATUS, 32'h0, STATUS_FLAGS, "STATUS at the end");
+
+    // A write whose address phase falls in hresetn is not taken. A start in
+    // the first cycle after it is checked against the reset values, so the
+    // stride of 0 refuses it.
+    write_case_parameters(0);
+    ahb_acquire();
+    ahb_push(1'b1, REG_MASK, 32'h0000_00FF);
+    ahb_push(1'b1, REG_CTRL, 32'h1);
+    @(posedge hclk);
+    #(HCLK_DRIVE);
+    hresetn = 1'b0;
+    irq_allowed = 1'b0;
+    shadow_reset();
+    repeat (2) @(posedge hclk);
+    #(HCLK_DRIVE);
+    fork
+      ahb_execute(1'b1);
+      begin
+        @(posedge hclk);
+        #(HCLK_DRIVE);
+        hresetn = 1'b1;
+      end
+    join
+    if (ahb_ops[1].error) fail("ERROR response to a start in the first cycle after hresetn");
+    ahb_release();
+    reg_expect(REG_STATUS, STATUS_REFUSED | (1 << 8), STATUS_FLAGS | STATUS_REASON, "start in the first cycle after hresetn");
+    check_rw_registers("registers after a write in hresetn");
+    expect_no_request(300, "after a start in the first cycle after hresetn");
   endtask
 
   // transfer presented for one cycle, in a form that must not be taken
@@ -1575,6 +1911,16 @@ module caf_tb;
     shadow_write(REG_MASK, 32'h0000_00F0);
     check_rw_registers("after a burst");
 
+    // back to back on one register, the later write wins and a read right behind sees it
+    ahb_acquire();
+    ahb_push(1'b1, REG_MASK, 32'h0000_1111);
+    ahb_push(1'b1, REG_MASK, 32'h0000_2222);
+    ahb_push(1'b0, REG_MASK, 32'h0);
+    ahb_execute();
+    if (ahb_ops[2].data !== 32'h0000_2222) fail($sformatf("read right behind two writes gave %h", ahb_ops[2].data));
+    ahb_release();
+    shadow_write(REG_MASK, 32'h0000_2222);
+
     // transfers that must not be taken
     ahb_not_taken(1'b0, 2'b10, 1'b0, REG_MASK, 32'h0000_0001);
     ahb_not_taken(1'b1, 2'b00, 1'b0, REG_MASK, 32'h0000_0002);
@@ -1603,17 +1949,32 @@ module caf_tb;
     // starts: sub-word writes do nothing, a valid one runs, later ones wait or are refused
     case_name[1] = "register start";
     case_levels[1] = 1;
-    reg_write(REG_LEVELS, 32'h1);
     case_request[1][0] = {24'hFFFF38, 16'h8421, 8'd5, 8'(LANES + 3), 4'd0, 4'd0};
     reg_write(REG_CTRL, 32'h1, 3'd0);
     reg_write(REG_CTRL, 32'h1, 3'd1);
     reg_write(REG_CTRL, 32'h0);
     expect_no_request(200, "after starts that must do nothing");
     reg_expect(REG_STATUS, 32'h0, STATUS_FLAGS, "STATUS after starts that must do nothing");
+
+    // a write ahead of the start in bus order counts for it, one right behind it
+    // does not, and a STATUS read right behind it shows the start pending
     s = expect_search(1, 1'b0);
-    reg_write(REG_CTRL, 32'h1);
+    ahb_acquire();
+    ahb_push(1'b1, REG_LEVELS, 32'h1);
+    ahb_push(1'b1, REG_CTRL, 32'h1);
+    ahb_push(1'b0, REG_STATUS, 32'h0);
+    ahb_push(1'b1, REG_MASK, 32'h0);
+    ahb_execute();
+    foreach (ahb_ops[i]) if (ahb_ops[i].error) fail($sformatf("ERROR response to transfer %0d around a start", i));
+    if ((ahb_ops[2].data & STATUS_FLAGS) !== STATUS_PENDING) begin
+      fail($sformatf("STATUS right behind a start reads %h", ahb_ops[2].data));
+    end
+    ahb_release();
+    shadow_write(REG_LEVELS, 32'h1);
+    shadow_write(REG_MASK, 32'h0);
     wait_clk(200);
     if (search_req_taken[s] != 1) fail("no request after a valid start");
+    reg_write(REG_MASK, 32'h0000_8421);
     reg_expect(REG_STATUS, STATUS_BUSY, STATUS_FLAGS, "STATUS during a search");
     reg_write(REG_CTRL, 32'h1);
     void'(expect_search(1, 1'b0));
@@ -1652,6 +2013,7 @@ module caf_tb;
     player_index = 0;
     setups_done = 0;
     setup_hold = 1'b0;
+    tusers_on_handshake = 0;
     search_count = 0;
     search_head = 0;
     ahb_locked = 1'b0;
@@ -1661,7 +2023,6 @@ module caf_tb;
     irq_allowed = 1'b0;
     req_ready_mode = 0;
     m_ready_mode = 0;
-    req_hold = 0;
     req_waiting = 1'b0;
     req_open = 1'b0;
     cand_waiting = 1'b0;
@@ -1711,8 +2072,8 @@ module caf_tb;
         if (case_choice == "") test_case_sequence('{"mask", "part0", "strong"});
         else test_single_case("mask");
       end
-      "ties":         test_single_case("ties");
-      "dwell":        test_single_case("dwell3");
+      "ties":         test_completion_clear();
+      "dwell":        test_busy_done();
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
       "ahb_reset":    test_ahb_reset();
