@@ -1318,21 +1318,6 @@ module caf_tb;
     if (search_cands[s] != 0) fail($sformatf("%0d candidate beats taken with m_axis_tready low", search_cands[s]));
     m_ready_mode = 0;
     wait_search_done(s);
-
-    // the pending start is taken once the completion has been handed over, so
-    // irq is up before its request rises
-    begin
-      int req_at = -1;
-      int irq_at = -1;
-      for (int n = 1; n <= 400 && (req_at < 0 || irq_at < 0); n++) begin
-        @(negedge clk);
-        if (req_at < 0 && req_valid) req_at = n;
-        if (irq_at < 0 && irq === 1'b1) irq_at = n;
-      end
-      $display("after the last candidate beat: irq in cycle %0d, request of the pending start in cycle %0d", irq_at, req_at);
-      if (req_at < 0) fail("no request from the pending start");
-      else if (irq_at < 0 || req_at < irq_at) fail("the pending start sent its request before irq rose");
-    end
     check_completion(0, 1'b1);
 
     // the pending start runs next and is cut short by rst_n
@@ -1373,6 +1358,43 @@ module caf_tb;
     refused_start(0, REG_DWELL, {dwell[31:20], 4'(floor_segments - 1), dwell[15:11], 11'd0}, REG_ID, 0, 3,
                   "warm-up and dwell");
     reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the refused starts");
+  endtask
+
+  // A start pending when a search completes is taken only after the
+  // completion has been handed over, so irq rises before its request.
+  task automatic test_handover();
+    int s;
+    int queued;
+    int request_cycle;
+    int irq_cycle;
+    load_case(0, case_choice == "" ? "short" : case_choice);
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    s = expect_search(0, 1'b1);
+    fork
+      play_stream(0, s, 0, case_pairs[0] - 1, 1'b0, 1'b1, 1'b0);
+    join_none
+    wait_request_taken(s, 1);
+    while (setups_done == 0) @(posedge hclk);
+    reg_write(REG_CTRL, 32'h1);
+    queued = expect_search(0, 1'b0);
+    reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_FLAGS, "STATUS with a start pending");
+    wait_search_done(s);
+
+    request_cycle = -1;
+    irq_cycle = -1;
+    for (int n = 1; n <= 400 && (request_cycle < 0 || irq_cycle < 0); n++) begin
+      @(negedge clk);
+      if (request_cycle < 0 && req_valid) request_cycle = n;
+      if (irq_cycle < 0 && irq === 1'b1) irq_cycle = n;
+    end
+    $display("after the last candidate beat: irq in cycle %0d, request of the pending start in cycle %0d", irq_cycle,
+             request_cycle);
+    if (request_cycle < 0) fail("no request from the pending start");
+    else if (irq_cycle < 0 || request_cycle < irq_cycle) fail("the pending start sent its request before irq rose");
+    check_completion(0, 1'b1);
+    if (search_req_taken[queued] != 1) fail("request of the pending start not taken");
+    wait (!player_active);
   endtask
 
   task automatic test_backpressure();
@@ -2081,6 +2103,7 @@ module caf_tb;
       "both_resets":  test_both_resets();
       "first_cycle":  test_first_cycle();
       "registers":    test_registers();
+      "handover":     test_handover();
       default:        abort_run({"unknown test ", test_name});
     endcase
 
