@@ -216,15 +216,9 @@ no reset and changes only on an accepted start, so writes to the parameter
 registers after the start apply to the next search. A parameter write ahead of
 the ``CTRL`` write in bus order counts for that start even when the two are
 back to back, and one right behind it does not. Writes while a search runs or
-while a start is pending reach neither of them.
-
-A start written while a search runs stays pending until the core has finished
-that search and its completion has been handed over. ``irq`` for the finished
-search is therefore up before the next search sends its first request. A start
-that is written as a completion arrives is treated like any other start.
-
-Writing 0 to ``CTRL`` does nothing. There is no stop command, and only
-``rst_n`` ends a search early.
+while a start is pending reach neither of them. A start written while a search
+runs stays pending until the core has finished that search and its completion
+has been handed over.
 
 The core then:
 
@@ -244,6 +238,12 @@ The core then:
 ``irq`` is high while ``IRQ_STATUS.done`` and ``IRQ_ENABLE.done`` are both
 set. A completion sets ``IRQ_STATUS.done`` only for a search whose start the
 AHB side has seen taken since its last ``hresetn``.
+
+Because a pending start is taken only after the hand-over, ``irq`` for the
+finished search is up before the next search sends its first request. A start
+written as a completion arrives is treated like any other start. Writing 0 to
+``CTRL`` does nothing. There is no stop command, and only ``rst_n`` ends a
+search early.
 
 Next window
 -----------
