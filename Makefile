@@ -82,8 +82,8 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final
-signoff-own: ci-reset scan-flush level-reports flat-timing budgets floorplan-final layers-final
+.PHONY: floorplan-final layers-final handover
+signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
@@ -91,3 +91,7 @@ floorplan-final:
 
 layers-final:
 	python3 flow/check_layers.py $(BUILD)/caf_top/6_final.def
+
+# A start that waits for a completion's hand-over, in a bench run of its own.
+handover:
+	bash tests/handover/run.sh
