@@ -239,6 +239,41 @@ check_result [expr {($high - $low) * 1e9 <= $skew_limit}] \
 report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded -fields {slew cap} -digits 3
 report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded -fields {slew cap} -digits 3
 
+# WORST PATH OF EACH CHECK
+proc path_line {end} {
+  return "slack [ns [$end slack]] ns from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
+}
+foreach delay {max min} check {setup hold} {
+  set worst [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+  if {$worst eq ""} {
+    give_up "no constrained $check path"
+  }
+  puts "worst $check [path_line $worst]"
+}
+
+# PARTITION BOUNDARIES
+# Paths into each instance through its input pins and out of it through its
+# output pins. The clk pin is in the set but carries no data path. The
+# worst path is printed in full by a second search, narrowed to its endpoint.
+foreach instance $partitions {
+  foreach direction {input output} {
+    set pins [get_pins -quiet -filter "direction == $direction" $instance/*]
+    if {[llength $pins] == 0} {
+      give_up "$instance has no $direction pins"
+    }
+    foreach delay {max min} check {setup hold} {
+      set worst [lindex [find_timing_paths -through $pins -path_delay $delay -sort_by_slack] 0]
+      if {$worst eq ""} {
+        check_result 0 "boundary $instance $direction $check has no constrained path"
+        continue
+      }
+      puts "boundary $instance $direction $check [path_line $worst]"
+      report_checks -through $pins -to [get_property $worst endpoint] -path_delay $delay \
+        -format full_clock_expanded -fields {slew cap} -digits 3
+    }
+  }
+}
+
 puts "flat timing $corner $mode: $failures failed"
 if {$failures > 0} {
   exit 1
