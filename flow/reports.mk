@@ -62,6 +62,14 @@ level-reports:
 	done; \
 	exit $$failed
 
+# EXCERPTS
+# Two short pages for the run record from the logs above, named after the
+# run and commit that made the databases:
+#   make excerpts EXCERPT_RUN=R5 EXCERPT_COMMIT=d6af673
+.PHONY: excerpts
+excerpts:
+	$(PYTHON) flow/excerpt.py --reports $(REPORT_DIR) --run "$(EXCERPT_RUN)" --commit "$(EXCERPT_COMMIT)" --out runs
+
 # SCAN FLUSH
 # Shifts a pattern through every chain of the final netlists of both levels.
 .PHONY: scan-flush
