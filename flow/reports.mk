@@ -41,7 +41,7 @@ flat-timing:
 			/usr/bin/time -f 'STAGE %e s, %M kB' -o $$log.time env CORNER=$$corner MODE=$$mode PARASITICS=$(PARASITICS) \
 				$(call flat_inputs,$${corner}) $(STA) -no_init -exit -threads $(THREADS) flow/flat_timing.tcl > $$log 2>&1 \
 				|| { failed=1; echo "failed, see $$log"; }; \
-			grep -E '^(PASS|FAIL|setup WNS|tap |insertion)' $$log; \
+			grep -E '^(PASS|FAIL|setup WNS|worst|boundary|tap |insertion)' $$log; \
 		done; \
 	done; \
 	exit $$failed

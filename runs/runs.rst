@@ -408,3 +408,6 @@ Records
    closure
    closure_causes
    r5_paths
+   budgets
+   flat_timing
+   clock_tree
