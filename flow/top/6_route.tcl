@@ -293,12 +293,22 @@ if {$step eq "detail"} {
     # (RSZ-0074).
     foreach inst $drivers {
       set bigger [next_size [$inst getMaster]]
-      if {$bigger eq ""} {
-        puts "  [$inst getName]: no larger cell than [[$inst getMaster] getName]"
+      if {$bigger ne ""} {
+        puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
+        $inst swapMaster $bigger
         continue
       }
-      puts "  [$inst getName]: [[$inst getMaster] getName] to [$bigger getName]"
-      $inst swapMaster $bigger
+      # A driver with no larger cell hands its loads to a buffer beside it.
+      # C3's sg13g2_nand2_2 on a test-mode net with 19 loads and 12 antenna
+      # diodes stayed at 2.661 ns of slew against 2.507 ns.
+      set box [$inst getBBox]
+      set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [[$iterm getNet] getName] -location $location \
+          -buffer_name eco_buffer -net_name eco_net
+        puts "  [$inst getName]: no larger cell than [[$inst getMaster] getName], buffered by a sg13g2_buf_8"
+      }
     }
     set unchanged {}
     foreach inst [$block getInsts] {
