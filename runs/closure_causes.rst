@@ -53,7 +53,7 @@ against R5's partition views, C1 against its own partition. From the tree
 stage to the routed database R5 lost 0.67 ns, R10 0.40 ns and C1 0.20 ns, and
 C1 routed at -0.038 ns before any ECO. C2's -2.217 ns at global route is one
 net, the ``s_axis_tvalid`` path into ``pair_data[45]``, whose last gate took
-3.2 ns on a detoured route; without the partition edge diodes (G1) the same
+3.2 ns on a detoured route; without the partition edge diodes (G2) the same
 tree database read -0.726 ns. Repair fixed that net, and C2's worst paths
 after repair run through the top's long inner clock nets (see Clock nets in
 global route).
@@ -242,10 +242,10 @@ buffers sit at x = 1,074 um, fed by sixth-level nets of 700 to 1,300 um.
 
 The flow asks for the clock range Metal5 to TopMetal1 on every clock net
 that drives no register. We read the guides of those nets on C2's tree
-database after a global route alone (G1, the flow's settings):
+database after a global route alone (G2, the flow's settings):
 
 ========== ================= ==========================
-Layer      G1, signals from  G3, signals from Metal2
+Layer      G2, signals from  G4, signals from Metal2
            Metal1 (mm)       (mm)
 ========== ================= ==========================
 Metal1     52                51
@@ -259,7 +259,7 @@ TopMetal1  82                237
 About 50 mm on each lower layer are the pin stacks. With signals allowed on
 Metal1, the router left most of the inner tree on Metal4 and below (C1's
 route was the same, with 281 inner nets over 100 um below Metal5). With
-signals from Metal2 (G3) it kept them on the clock layers, but TopMetal1
+signals from Metal2 (G4) it kept them on the clock layers, but TopMetal1
 then overflowed by 10,988 (11,834 in all), detoured filter nets took
 setup to -4.438 ns, and hold improved to -0.176 ns. The top's own tree has
 about 400 mm of inner nets, more than Metal5 and TopMetal1 hold beside the

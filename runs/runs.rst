@@ -394,6 +394,105 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 348,050 cells (um2)
      - SIGNOFF PASS when run with --record (figures in signoff.csv); without it only record failed, on P9's figures; hold repaired to 0.08 ns in three ECO rounds
+   * - R11
+     - caf_top
+     - 549d4c5
+     - detailed route from C1's global route, ECO round 1
+     - -0.038
+     - -0.075
+     - -0.045
+     - 0
+     - 0
+     - 
+     - C1's partition views; stopped in the ECO's setup repair on EST-0104 (estimate made before fill removal)
+   * - E1
+     - caf_top
+     - 5418019
+     - ECO round alone on R11's routed database
+     - +0.103
+     - 0
+     - +0.030
+     - 
+     - 
+     - 
+     - estimate renewed after fill removal; 5 upsizes, 5 pin swaps, 41 hold buffers; not rerouted
+   * - C2
+     - caf_top
+     - 549d4c5, top route at 5418019
+     - routed, ECO round 1
+     - -0.110
+     - -0.180
+     - -0.068
+     - 0
+     - 0
+     - 
+     - clean clone; partition SIGNOFF PASS (same figures as P11); stopped in the ECO's buffer removal (Resizer::stitchTrees crash)
+   * - E2
+     - caf_top
+     - 24055c7
+     - ECO round alone on C2's routed database
+     - +0.018
+     - 0
+     - +0.080
+     - 
+     - 
+     - 
+     - sizing and pin swaps only: 6 upsizes, 9 pin swaps, 151 hold buffers; not rerouted
+   * - G2
+     - caf_top
+     - 5418019
+     - global route alone on C2's tree database
+     - -0.726
+     - -16.702
+     - -0.545
+     - 0
+     - 
+     - 
+     - no partition edge diodes, no repair; inner clock nets mostly on Metal4 and below
+   * - G3
+     - caf_top
+     - 5418019
+     - global route with edge diodes on C2's tree database
+     - -2.217
+     - -25.551
+     - -0.632
+     - 0
+     - 
+     - 
+     - as C2's global route; one detoured net into pair_data[45]
+   * - G4
+     - caf_top
+     - 5418019
+     - global route, signals on Metal2 to Metal5
+     - -4.438
+     - -49.606
+     - -0.176
+     - 11,834
+     - 
+     - 
+     - inner clock nets on Metal5 and TopMetal1; TopMetal1 overflows
+   * - C3
+     - both
+     - 5418019, route at 24055c7
+     - GDS and sign-off, own checks
+     - +0.163 top, +0.093 part
+     - 0
+     - +0.079 top, +0.086 part
+     - 0
+     - 0
+     - 
+     - caf_part SIGNOFF PASS; caf_top FAIL on one slew net (19 pins, 2.661 ns against 2.507 ns, driver without a larger size) and a stale pending row for slack; flat timing -0.175 ns, skew 0.744 ns at slow
+   * - E3
+     - caf_top
+     - d31228a
+     - ECO buffer step alone on C3's routed database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the nand2_2 without a larger size gets a sg13g2_buf_8 beside it; not rerouted
 
 Records
 -------
