@@ -339,31 +339,33 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The design is not signed off. ``caf_top`` last went through a full sign-off
-in R5, and no run has reached the top's GDS since. The figures below are
-those of the named runs, to be updated after the next full run.
+The design is not signed off. The figures below are from run C3, the last
+whole ``make signoff`` with every report, unless another run is named.
 
-- Setup at the top misses by 0.130 ns at slow in func, on 10 of 9,181
-  endpoints in the filter's partial products (R5). Hold is met.
-- Two pins exceed their capacitance limit at slow in R5. The filter SRAM's
-  ``A_DOUT[12]`` drives 68.6 fF against 64 fF, and one buffer 302.2 fF
-  against 300 fF in shift mode.
-- Flat timing across both levels misses setup by 0.305 ns at slow in func
-  (R5). Hold, shift mode and the fast corner are met.
-- The top's own clock nets below the H use TopMetal1 (301 nets in R5), and
-  one H trunk net runs on Metal4, because the global router gives every clock
-  net the same layer range.
+- ``caf_part`` passes sign-off (setup +0.093 ns, hold +0.086 ns).
+- ``caf_top`` passes setup (+0.163 ns) and hold (+0.079 ns) at sign-off,
+  timed with the partition's Liberty views. One test-mode net broke the slew
+  limit at slow on 19 pins (2.661 ns against 2.507 ns); the route ECO now
+  buffers such a net, and run C4 carries that change.
+- Flat timing across both levels misses setup by 0.175 ns at slow in func,
+  inside ``u_part1``. Hold, shift mode and the fast corner are met. A chip
+  timed flat must expect this path.
+- The register arrival spread across ``clk`` is 0.744 ns at slow against the
+  0.7 ns target (0.350 ns at fast).
+- The top's own clock nets below the H use TopMetal1 (283 nets), and three H
+  nets run below Metal5, because the global router gives every clock net
+  that drives no register the same layer range.
+- The partition's scan port budgets (3.0 ns) are tighter than the top's scan
+  pins deliver. Flat timing of those paths is met.
+- A start that waits for a completion is taken in the completion's own
+  cycle, before the hand-over. With synchronizer skew the new search's done
+  can be lost, so software should not issue a start while a search runs.
 - The kit's stricter antenna deck finds 37 gates over a ratio of 200 on R5's
   GDS, all partition input gates along their inner edges. The sign-off
   antenna check at the top did not see them, since the partition LEF carries
   no gate areas.
-- R5 was built with partition P9. Partition P11 (7404a7f) passes sign-off on
-  its own (setup +0.093 ns, hold +0.086 ns), but no top has been routed with
-  it, and the last whole ``make signoff`` (C1) failed one partition hold
-  endpoint before that fix.
-- ``make handoff`` is new, and no recorded run has its views yet.
 
-The sign-off of R5 did not cover the following:
+Sign-off did not cover the following:
 
 - Metal density at the top.
 - Capture with ``scan_en`` low and ``test_mode`` high, which no mode times.
