@@ -2,11 +2,15 @@ Top setup and electrical misses by cause
 ========================================
 
 Runs R5 (the routed top of the first full pass), P10 and P11 (partition
-trials), R6 to R10 (top trials) and C1 (one ``make signoff`` from a clean
-clone of d9331e7) of the table. Each section says what the reports showed,
-whether they confirmed the suspected cause, and what changed. C1 did not
-reach the top's GDS: its route ECO stopped on RSZ-0074 (see The route ECO),
-which 7404a7f fixes without a run since.
+trials), R6 to R11 (top trials), C1 to C4 (``make signoff`` from clean
+clones), E1 to E3 (route ECO rounds tried alone on a routed database) and G2
+to G4 (global route trials) of the table. Each section says what the reports
+showed, whether they confirmed the suspected cause, and what changed.
+
+C3 was the first run since R5 to reach the top's sign-off. Setup (+0.163 ns)
+and hold (+0.079 ns) passed there, and one slew net failed (see Electrical
+limits). Flat timing across both levels still missed by 0.175 ns inside a
+partition, and the skew across ``clk`` read 0.744 ns at slow.
 
 Estimate against extraction
 ---------------------------
@@ -207,7 +211,17 @@ the upsize, and the next round's hold buffer, estimated at +0.037 ns, read
 -0.104 ns once routed. The ECO now repairs hold to 0.08 ns in up to four
 rounds. In P11 (7404a7f) the third round started clean, with hold at
 +0.082 ns at the fast corner in the flow, and sign-off read setup +0.093 ns
-and hold +0.086 ns with every check passing but record.
+and hold +0.086 ns with every check passing but record. C2, C3 and C4 give
+the partition the same figures and SIGNOFF PASS.
+
+In C3 the route ECO cleared every driver but one, ``_36502_``, a
+``sg13g2_nand2_2`` that drives a test-mode net to 7 gates at the partitions'
+inner edges and in the east of the north strip, with 12 antenna diodes that
+antenna repair added after detailed routing. No larger ``nand2`` exists, so
+the net stayed at 2.661 ns of slew against 2.507 ns on 19 pins, in both
+modes. A driver with no larger size now hands its loads to a
+``sg13g2_buf_8`` beside it (d31228a). E3 tried the step alone on C3's
+routed database, and C4 carries it.
 
 Routing layers of the clock
 ---------------------------
