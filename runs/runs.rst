@@ -493,6 +493,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - the nand2_2 without a larger size gets a sg13g2_buf_8 beside it; not rerouted
+   * - C4
+     - both
+     - 24055c7, route at d31228a, signoff at 0ff4e58
+     - GDS and sign-off, own checks
+     - +0.093 part
+     - 0
+     - +0.086 part, +0.079 top (flow)
+     - 0
+     - 0
+     - 
+     - caf_part SIGNOFF PASS; caf_top: every check passed up to DRC and LVS, which were still running when recorded; route ECO: one buffer for the driver without a larger size, flow slack -0.062 ns; flat timing -0.175 ns, skew 0.744 ns at slow; budgets, layers and handover fail
 
 Records
 -------

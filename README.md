@@ -20,7 +20,8 @@ The design is **not signed off**. Its figures come from two runs of
   it has the same inputs at both commits.
 - **C4**, a clone of 24055c7, which went on at 0ff4e58 from the top's global
   route after the ECO gained a buffer step for a driver with no larger size.
-  RESULT_C4
+  Its build ran to the end; the sign-off of each level and the own checks
+  then ran side by side by their make targets.
 
 caf_part ends in SIGNOFF PASS in both (setup +0.093 ns, hold +0.086 ns).
 In C3, caf_top's sign-off passed setup (+0.163 ns) and hold (+0.079 ns) and
@@ -37,14 +38,14 @@ misses by cause".
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, caf_part | 7.5 ns | setup +0.093 ns, hold +0.086 ns at sign-off, SIGNOFF PASS | C3, C4 |
-| Core clock, caf_top | 7.5 ns | setup +0.163 ns, hold +0.079 ns at sign-off (Liberty views of the partition) | C3 |
-| Electrical limits, caf_top | kit limits | C3: **19 pins** of one test-mode net at 2.661 ns slew against 2.507 ns; TOP_ELEC_C4 | C3, C4 |
-| Flat timing across both levels | setup and hold met | **-0.175 ns** setup at slow in func inside u_part1; hold +0.079 ns, shift and fast met | C3, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | **0.744 ns** slow, 0.350 ns fast, extracted | C3, `make flat-timing` |
-| Tap arrival spread | 0.15 ns | 0.022 ns slow, 0.007 ns fast | C3, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 4.417 ns slow, 1.795 ns fast | C3, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.22% partition, 2.28% top | C3, `make level-reports` |
-| Partition port budgets | every group, every instance | functional groups hold; **scan_in, scan_out** (and rst_n in shift) do not | C3, `make budgets` |
+| Core clock, caf_top | 7.5 ns | setup +0.163 ns, hold +0.079 ns at sign-off (Liberty views of the partition); C4: slack passes | C3, C4 |
+| Electrical limits, caf_top | kit limits | C3: **19 pins** of one test-mode net at 2.661 ns slew against 2.507 ns; C4: every pin within its limits | C3, C4 |
+| Flat timing across both levels | setup and hold met | **-0.175 ns** setup at slow in func inside u_part1; hold +0.079 ns, shift and fast met (runs/flat_timing.rst) | C3, C4, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | **0.744 ns** slow, 0.350 ns fast, extracted (runs/clock_tree.rst) | C3, C4, `make flat-timing` |
+| Tap arrival spread | 0.15 ns | 0.022 ns slow, 0.007 ns fast | C3, C4, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 4.417 ns slow, 1.795 ns fast | C3, C4, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.22% partition, 2.28% top | C3, C4, `make level-reports` |
+| Partition port budgets | every group, every instance | functional groups hold; **scan_in, scan_out** (and rst_n in shift) do not | C3, C4, `make budgets` |
 | Static IR drop | 1.5% per level | partition 0.105% (1.26 mV, VDD); top 0.353% (4.23 mV) | C3 sign-off |
 | Power, sustained workload | reported | top 107.0 mW, partition 13.2 mW (typical corner, bench run `workload`, no glitch power) | C3 sign-off |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
@@ -52,8 +53,8 @@ misses by cause".
 | Cells per partition | about 17,000 | 16,995 with LANES = 3 | C3 synthesis |
 | Cells of caf_top | ceiling 35,000 | 25,337 without buffers and ties, 26,065 with them | C3 synthesis |
 | Utilization of the top core | 52% at RTL freeze | 52% by construction of the die from the placed areas | T5 |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C3, `make scan-flush` |
-| Four-state reset | outputs known after reset | 2,750 checks pass | C3, `make ci-reset` |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C3, C4, `make scan-flush` |
+| Four-state reset | outputs known after reset | 2,750 checks pass | C3, C4, `make ci-reset` |
 | Mutants | 85% of 30, 70% of 20 more | both levels pass; caf_top 86.7% (26 of 30) | C3 |
 | Coverage | 90% of lines and branches | both levels pass; 2 points in the power-cell clamp excluded with their reason | C3 |
 
@@ -68,7 +69,7 @@ Closed:
   completion's cycle), each with a bench check.
 - caf_part: SIGNOFF PASS in C3 and C4, from clean clones, its figures in
   runs/signoff.csv.
-- caf_top: setup and hold at sign-off pass (C3). The route ECO runs in
+- caf_top: setup, hold and electrical limits at sign-off pass (C4). The route ECO runs in
   rounds on extracted wires, sizing, swapping pins, adding hold buffers and
   repairing every driver to 90% of its limits.
 - Own checks: scan flush, four-state reset, floorplan checks, tap spread,
@@ -76,12 +77,14 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan and resets.
+  modes, scan and resets. `make handoff` ran on C4's databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance), `make excerpts` (runs/flat_timing.rst and runs/clock_tree.rst).
 
 Open, each in signoff/pending with its figure:
-- caf_top sign-off: C4's result below. OPEN_C4
+- caf_top sign-off in C4: every check that had ended when this was written
+  passed (slack, electrical, routing, ir, power, gatesim, rtl, mutants and the
+  rest); its DRC and LVS were still running, so C4 has no verdict here yet.
 - flat_timing: -0.175 ns inside u_part1 in flat timing (C3). The partition's
   own flow reads its final database at -0.195 ns, while sign-off reads
   +0.093 ns; the cause of that gap is not found.
