@@ -39,8 +39,7 @@ set_output_delay {*}$outside -max 3.7 [get_ports cout_*]
 # mean clock arrival.
 set_output_delay {*}$outside -min 0.0 [get_ports cout_*]
 
-# Scan ports reach the top's scan pins through the spine, like the subband bus.
-set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
+# Scan ports run straight to the top's scan pins. Their maximum delays
+# follow the period and are set in each mode's constraints.
 set_input_delay {*}$outside -min -0.5 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -6,12 +6,24 @@ include flow/common.mk
 # constraints. Every session runs, and the target fails at the end if any of
 # them failed. Logs and result tables go to build/reports.
 #
-# Another run's databases can be read in place:
-#   make budgets BUDGET_TOP=DIR/caf_top BUDGET_PART=DIR/caf_part
+# Netlists and wires come from sign-off's output folders, as in the flat
+# timing. Another run's can be read in place, or the flow's own extraction
+# with BUDGET_PARASITICS=extracted:
+#   make budgets BUDGET_SIGNOFF=DIR/signoff
+#   make budgets BUDGET_PARASITICS=extracted BUDGET_TOP=DIR/caf_top BUDGET_PART=DIR/caf_part
 #   make budgets-excerpt BUDGET_RUN="run R5 ..."
 BUDGET_DIR := $(BUILD)/reports
+BUDGET_PARASITICS ?= signoff
+BUDGET_SIGNOFF ?= $(BUILD)/signoff
 BUDGET_TOP ?= $(BUILD)/caf_top
 BUDGET_PART ?= $(BUILD)/caf_part
+ifeq ($(BUDGET_PARASITICS),signoff)
+budget_inputs = TOP_NETLIST=$(BUDGET_SIGNOFF)/caf_top/layout/final.v PART_NETLIST=$(BUDGET_SIGNOFF)/caf_part/layout/final.v \
+	TOP_SPEF=$(BUDGET_SIGNOFF)/caf_top/parasitics/$(2).spef PART_SPEF=$(BUDGET_SIGNOFF)/caf_part/parasitics/$(2).spef
+else
+budget_inputs = TOP_NETLIST=$(BUDGET_TOP)/6_final.v PART_NETLIST=$(BUDGET_PART)/6_final.v \
+	TOP_SPEF=$(BUDGET_TOP)/6_final_$(1).spef PART_SPEF=$(BUDGET_PART)/6_final_$(1).spef
+endif
 BUDGET_CORNERS ?= slow fast
 BUDGET_MODES ?= func shift
 BUDGET_TIMEOUT ?= 1800
@@ -29,10 +41,10 @@ budgets:
 			log=$(BUDGET_DIR)/budgets_$${corner}_$$mode.log; \
 			table=$(BUDGET_DIR)/budgets_$${corner}_$$mode.tsv; \
 			rm -f $$table; \
+			kit_corner=$$(case $$corner in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; *) echo none;; esac); \
 			echo "budgets $$corner $$mode"; \
 			/usr/bin/time -f 'STAGE %e s, %M kB' -o $$log.time env CORNER=$$corner MODE=$$mode \
-				TOP_NETLIST=$(BUDGET_TOP)/6_final.v PART_NETLIST=$(BUDGET_PART)/6_final.v \
-				TOP_SPEF=$(BUDGET_TOP)/6_final_$$corner.spef PART_SPEF=$(BUDGET_PART)/6_final_$$corner.spef \
+				$(call budget_inputs,$${corner},$${kit_corner}) \
 				RESULTS_OUT=$$table timeout $(BUDGET_TIMEOUT) $(STA) -no_init -exit -threads $(THREADS) flow/budgets.tcl > $$log 2>&1 \
 				|| { failed=1; echo "failed, see $$log"; }; \
 			grep -q "^partition budgets $$corner $$mode: 0 failed" $$log || failed=1; \

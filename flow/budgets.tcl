@@ -226,17 +226,21 @@ switch $mode {
 }
 
 # BUDGETS
-# Read from the partition's own constraints, so the check follows them. Each
-# port delay must count from the mean arrival and name its ports either
-# directly or through a variable set from get_ports.
+# Read from the partition's own constraints, so the check follows them: the
+# shared port file, then the mode's file, whose later delays replace earlier
+# ones as in the timer. Each port delay must count from the mean arrival and
+# name its ports either directly or through a variable set from get_ports.
 foreach file [list $budget_sdc $clock_sdc] {
   if {![file readable $file]} {
     give_up "input $file missing"
   }
 }
-set channel [open $budget_sdc]
-set text [read $channel]
-close $channel
+set text ""
+foreach file [list $budget_sdc $clock_sdc] {
+  set channel [open $file]
+  append text [read $channel] "\n"
+  close $channel
+}
 set port_lists {}
 set budgets {}
 set number {[-+]?[0-9]*\.?[0-9]+}
@@ -248,24 +252,24 @@ foreach line [split $text "\n"] {
   }
   if {![regexp {^set_(input|output)_delay\s} $line]} continue
   if {![regexp "^set_(input|output)_delay\\s+\\{\\*\\}\\\$outside\\s+-(max|min)\\s+($number)\\s+(.+)\$" $line -> direction side value target]} {
-    give_up "$budget_sdc: unparsed port delay '$line'"
+    give_up "unparsed port delay '$line' in $budget_sdc or $clock_sdc"
   }
   if {[regexp {^\$(\w+)$} $target -> name]} {
     if {![dict exists $port_lists $name]} {
-      give_up "$budget_sdc: \$$name is not a port list"
+      give_up "\$$name is not a port list in $budget_sdc or $clock_sdc"
     }
     set patterns [dict get $port_lists $name]
   } elseif {[regexp {^\[get_ports\s+(.+)\]$} $target -> patterns]} {
     set patterns [lindex $patterns 0]
   } else {
-    give_up "$budget_sdc: unparsed ports '$target'"
+    give_up "unparsed ports '$target' in $budget_sdc or $clock_sdc"
   }
   lappend budgets [list [expr {$direction eq "input" ? "in" : "out"}] $side $value $patterns]
 }
 if {[llength $budgets] == 0} {
-  give_up "$budget_sdc holds no port delay"
+  give_up "$budget_sdc and $clock_sdc hold no port delay"
 }
-puts "[llength $budgets] port delays read from $budget_sdc"
+puts "[llength $budgets] port delays read from $budget_sdc and $clock_sdc"
 
 # An override such as "cin_* max 3.2" replaces one group's budget, to try a
 # tighter split without editing the constraints.

@@ -42,8 +42,32 @@ name = ["clk"]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["sb_*", "cfg_*", "part_id*", "rst_n", "scan_en", "test_mode", "scan_in*"]
+name = ["sb_*", "cfg_*", "part_id*", "scan_en", "test_mode"]
 input_ns = [-0.5, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [-0.5, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [-0.5, 24.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [-0.5, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [-0.5, 18.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -58,7 +82,14 @@ load_ff = 10
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 3.0]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 18.0]
 load_ff = 10
 
 # COVERAGE

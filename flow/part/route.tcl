@@ -271,7 +271,7 @@ if {$step eq "detail"} {
   set antennas [route_antennas]
   puts "detailed route: $violations routing and $antennas antenna violations"
 
-  # ELECTRICAL ECO
+  # ECO ROUNDS
   # Repair runs on estimated wires. Once the wires are extracted, a driver
   # can still be over its capacitance or slew limit (a buffer on a 700 um
   # wire to an SRAM data pin had 311 fF against 300 at the slow corner).
@@ -283,6 +283,11 @@ if {$step eq "detail"} {
   # hold by 0.14 ns), so each round repairs hold as well. Hold is repaired to
   # 0.08 ns, since a hold buffer estimated at +0.037 ns read -0.104 ns once
   # routed and extracted.
+  #
+  # Setup is repaired in each round too, by sizing and pin swaps only. In C4
+  # the timing ECO's fanout repair put two sg13g2_buf_1 on a_sample[0], and
+  # once they were routed setup fell from -0.046 to -0.197 ns with no round
+  # left to size them.
   set rounds 5
   for {set round 1} {$round <= $rounds} {incr round} {
     write_db $part_dir/6_route_check.odb
@@ -297,11 +302,21 @@ if {$step eq "detail"} {
     puts "electrical eco $round: [llength $drivers] drivers within 90% of a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
     read_spef -corner slow $part_dir/6_route_check_slow.spef
     report_slack "electrical eco $round"
+    set setup_wns [slack_ns slow worst max]
     set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
-    if {(![llength $drivers] && $hold_wns >= 0.0) || $round == $rounds} break
+    if {(![llength $drivers] && $setup_wns >= 0.0 && $hold_wns >= 0.0) || $round == $rounds} break
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
+    # Changed nets are estimated from placement, after fill removal so that
+    # the estimate is not stale (EST-0104), with the extracted wires read
+    # over it again.
+    estimate_parasitics -placement
+    read_spef -corner slow $part_dir/6_route_check_slow.spef
+    read_spef -corner fast $part_dir/6_route_check_fast.spef
+    if {$setup_wns < 0.1} {
+      repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+    }
     repair_timing -hold -hold_margin 0.08 -verbose
     # Upsizing comes after repair: the resizer rebuilds a changed net from
     # the global route, which no longer reaches a swapped cell's pins
