@@ -40,6 +40,8 @@ set_output_delay {*}$outside -max 3.7 [get_ports cout_*]
 set_output_delay {*}$outside -min 0.0 [get_ports cout_*]
 
 # Scan ports run straight to the top's scan pins. Their maximum delays
-# follow the period and are set in each mode's constraints.
-set_input_delay {*}$outside -min -0.5 [get_ports scan_in*]
+# follow the period and are set in each mode's constraints. The top's scan
+# pins have a minimum input delay of 0.0 ns and only wire and buffers follow,
+# so scan_in needs no OCV allowance below zero.
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -283,6 +283,83 @@ ranges, so the flow keeps its settings and the routing layer item stays
 open. The long sixth-level nets come from the clusters that straddle the
 strip and the spine (The top's clock tree).
 
+Flat timing against sign-off
+----------------------------
+
+In C4 the partition's sign-off read +0.093 ns on the path from
+``a_sample[0]`` to ``g_lane[2].u_lane.product_ri[15]``, while the flow's
+final report read -0.195 ns and flat timing -0.175 ns on the same path.
+Flat timing with sign-off's own netlists and extraction still read
+-0.179 ns, so the extraction was ruled out. Two causes remained:
+
+- Sign-off times the standard cells with the Liberty of the installed flow's
+  platform (revision 0.1.3), while the flow and flat timing read the kit's
+  own files (revision 0.1.4), whose cells on this path are 4 to 6% slower
+  (``sg13g2_xor2_1`` 0.284 against 0.272 ns). The data path took 6.752 ns
+  in flat timing against 6.496 ns at sign-off, with the clock paths within
+  0.015 ns. We keep the kit's newer files in the flow and in our own
+  checks, which makes them the stricter of the two.
+- The partition's timing ECO repaired fanout with two ``sg13g2_buf_1`` on
+  ``a_sample[0]`` (0.601 and 0.575 ns). Setup read -0.046 ns before the ECO
+  and -0.197 ns once the buffers were routed, and the ECO rounds after it
+  repaired only hold.
+
+The ECO rounds of the partition now also repair setup by sizing and pin
+swaps, as the top's do. In trial P12, from C4's clock tree database, round 1
+read -0.227 ns, and two resized cells took it to +0.121 ns in round 2.
+
+Flat timing, the level reports and the budget check now read sign-off's
+netlists and extraction (the folders ``layout`` and ``parasitics`` of each
+level's sign-off output), so that our figures and sign-off's rest on the
+same wires.
+
+Scan port budgets
+-----------------
+
+The partition's scan ports had the spine budget of 3.0 ns in both modes,
+which the top as built does not give (see the plan, Partition budgets).
+They now follow the top's scan pins: 5.0 ns in functional mode and 18.0 ns
+in shift, with 24 ns for ``rst_n`` in shift. In P12, the first chain
+registers behind ``scan_in`` then missed hold by 0.105 and 0.080 ns at the
+fast corner, and ``repair_timing`` left them (RSZ-0064), since the
+-0.5 ns minimum input delay called for about 0.5 ns of delay at the slow
+corner and the new maximum left 0.335 ns of setup. The top's scan pins have
+a minimum input delay of 0.0 ns, so the minimum for ``scan_in`` is now
+0.0 ns. A hold miss that repair leaves is now given a delay cell in front of
+its pin where setup has 0.8 ns to spare.
+
+Skew after routing
+------------------
+
+C4's top registers spread over 0.489 ns in the tree stage's estimate and
+0.744 ns once routed and extracted (0.689 ns with sign-off's extraction).
+The earliest and the latest registers both sat behind padding buffers, and
+the latest behind sixth-level tree nets of up to 2.8 mm, such as
+``clknet_6_56_0_clknet_core_regs`` (0.521 pF, 0.79 ns of wire). The top's
+routed clock nets ran 45% on Metal4, 14% each on Metal2, Metal3 and
+Metal5, and 12% on TopMetal1, about 1.0 ohm/um, while the tree stage
+estimated every clock wire at 2.5 ohm/um. Long nets were estimated far too
+slow, and the padding added on that estimate overshot.
+
+The top's clock wire estimate is now 1.0 ohm/um at the same capacitance.
+Trial T7 rebuilt the top's tree from C4's placement:
+
+====================================== ========= =========
+Figure (slow corner)                   C4        T7
+====================================== ========= =========
+Padding buffers                        2,769     1,918
+Tap delay stages a branch              16        11
+Top register spread, tree estimate     0.489 ns  0.349 ns
+Top register spread, routed            0.744 ns  0.519 ns
+Top insertion max, routed              4.417 ns  3.991 ns
+Hold buffers at the tree stage         486       349
+Setup at global route, before repair   -2.217 ns -0.541 ns
+Setup, first routed round              -0.110 ns -0.097 ns
+====================================== ========= =========
+
+C4's routed spread and insertion are from its final database, T7's from
+the database after the first ECO round, both with the flow's extraction.
+
 Antenna
 -------
 
@@ -292,4 +369,11 @@ a driver joined only by a higher metal does not count) ran on R5's GDS in
 and the highest at 959.5. All lie along the partitions' inner edges
 (x = 1,000 to 1,060 um and 1,540 to 1,560 um), on the partitions' input
 gates that long top wires reach. The partitions' own input diodes do not
-count under the stricter rule. The item is open.
+count under the stricter rule.
+
+The same deck on C4's top GDS (run A2, 14 minutes) reports 24 gates, all
+over 220, the highest at 946.9, again at the partitions' inner edges
+(x = 995 to 1,029 um and 1,549 um). As in R5, the partitions' own input
+diodes do not count there. We did not find why, nor try a fix (wire
+jumpers near the partitions' input pins, or larger input gates). The item
+is open.

@@ -61,13 +61,13 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [-0.5, 5.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [-0.5, 18.0]
+input_ns = [0.0, 18.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

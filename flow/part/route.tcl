@@ -159,6 +159,41 @@ proc next_size {master} {
   return $best
 }
 
+# Endpoints that repair_timing leaves under the hold margin (RSZ-0064) get a
+# delay cell in front of their pin, where setup has room for it. The paths
+# are read out before any edit, since an edit frees them.
+proc delay_hold_misses {margin setup_room} {
+  set misses [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $misses $name]} {
+        dict set misses $name [list $corner [get_property $path_end slack]]
+      }
+    }
+  }
+  set added 0
+  set dbu [[ord::get_db_block] getDefUnits]
+  dict for {name miss} $misses {
+    lassign $miss corner slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set text [format "%s: hold %.3f ns at %s, setup %.3f ns" $name $slack $corner $setup]
+    if {$setup < $setup_room} {
+      puts "  $text, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr added
+    puts "  $text, delay cell added"
+  }
+  return $added
+}
+
 if {$step eq "global"} {
   # PORT DIODES
   # The abstract carries no antenna values, so the top's wires to the pins
@@ -318,6 +353,7 @@ if {$step eq "detail"} {
       repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
     }
     repair_timing -hold -hold_margin 0.08 -verbose
+    puts "hold delay cells: [delay_hold_misses 0.0 0.8]"
     # Upsizing comes after repair: the resizer rebuilds a changed net from
     # the global route, which no longer reaches a swapped cell's pins
     # (RSZ-0074). A swap's effect on hold is repaired in the next round.

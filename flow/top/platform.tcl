@@ -70,7 +70,12 @@ proc set_rc_values {factor corner_args} {
     set_layer_rc -via $via -resistance [expr {$resistance * $factor}] {*}$corner_args
   }
   set_wire_rc -signal -resistance [expr {2.07259E-03 * $factor}] -capacitance [expr {1.73072E-04 * $factor}] {*}$corner_args
-  set_wire_rc -clock -resistance [expr {2.48603E-03 * $factor}] -capacitance [expr {1.44812E-04 * $factor}] {*}$corner_args
+  # The top's routed clock nets in C4 ran 45% on Metal4, 14% each on Metal2,
+  # Metal3 and Metal5, and 12% on TopMetal1, about 1.0 ohm/um on average. The
+  # default clock value of 2.5 ohm/um made the long tree nets look slow, so
+  # the padding that balanced the leaves overshot once routed (spread 0.744 ns
+  # routed against 0.489 ns estimated in C4).
+  set_wire_rc -clock -resistance [expr {1.0E-03 * $factor}] -capacitance [expr {1.44812E-04 * $factor}] {*}$corner_args
 }
 
 # Cells that no repair or placement step may pick.
