@@ -504,6 +504,61 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - caf_part SIGNOFF PASS; caf_top: every check passed up to DRC and LVS, which were still running when recorded; route ECO: one buffer for the driver without a larger size, flow slack -0.062 ns; flat timing -0.175 ns, skew 0.744 ns at slow; budgets, layers and handover fail
+   * - C4 (decks)
+     - caf_top
+     - 24055c7, route at d31228a, signoff at 0ff4e58
+     - sign-off, LVS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - LVS found no passing report for caf_part, whose sign-off ran again during the top's run (its report was rewritten 11 minutes after the top's run began); DRC did not end before the run was stopped
+   * - A2
+     - caf_top
+     - C4's GDS
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 gates over the ratio of 220, the highest 946.9, at the partitions' inner edges (Antenna record)
+   * - P12
+     - caf_part
+     - 6eb9759
+     - route and ECO from C4's clock tree, new scan budgets
+     - +0.121
+     - 0
+     - -0.103 (fast)
+     - 0
+     - 0
+     - 
+     - setup repair in the ECO rounds took -0.227 ns to +0.121 ns; two scan chain heads kept a hold miss (RSZ-0064)
+   * - P13
+     - caf_part
+     - 0d9ba20
+     - route and ECO from C4's clock tree
+     - +0.125
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 
+     - ``scan_in`` minimum 0.0 ns; no hold delay cell needed; flow slack with the kit's Liberty
+   * - T7
+     - caf_top
+     - 0d9ba20
+     - tree, route and ECO from C4's placement and partition
+     - +0.085
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 
+     - clock wire estimate 1.0 ohm/um; top register spread 0.519 ns routed (flow extraction, first round) against 0.744 ns in C4; ECO round 3 clean
 
 Records
 -------
