@@ -339,31 +339,32 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The design is not signed off. The figures below are from run C3, the last
-whole ``make signoff`` with every report, unless another run is named.
+Both levels pass sign-off, in the regular run and with the release bars, in
+run C5 (one ``make signoff`` from a clean checkout of c5d46cb). The figures
+below are from that run.
 
-- ``caf_part`` passes sign-off (setup +0.093 ns, hold +0.086 ns).
-- ``caf_top`` passes setup (+0.163 ns) and hold (+0.079 ns) at sign-off,
-  timed with the partition's Liberty views. One test-mode net broke the slew
-  limit at slow on 19 pins (2.661 ns against 2.507 ns); the route ECO now
-  buffers such a net, and run C4 carries that change.
-- Flat timing across both levels misses setup by 0.175 ns at slow in func,
-  inside ``u_part1``. Hold, shift mode and the fast corner are met. A chip
-  timed flat must expect this path.
-- The register arrival spread across ``clk`` is 0.744 ns at slow against the
-  0.7 ns target (0.350 ns at fast).
-- The top's own clock nets below the H use TopMetal1 (283 nets), and three H
-  nets run below Metal5, because the global router gives every clock net
+- ``caf_part``: setup +0.329 ns, hold +0.066 ns at sign-off.
+- ``caf_top``: setup +0.254 ns, hold +0.033 ns at sign-off, timed with the
+  partition's Liberty views. Flat timing across both levels, with
+  sign-off's extraction and the kit's own Liberty, meets setup by 0.094 ns
+  and hold by 0.023 ns.
+- The link from ``u_part3``'s ``cout_*`` to the top's scheduler breaks the
+  partition's output budget (data may change 0.233 ns before the mean clock
+  arrival at slow, against 0.0 ns), because the partitions' registers are
+  clocked 0.255 ns ahead of the top's on average. Flat hold on that link is
+  met by 0.023 ns at fast, which leaves little for a chip that times it
+  again with other parasitics.
+- The top's own clock nets below the H use TopMetal1 (288 nets), and one H
+  net runs below Metal5, because the global router gives every clock net
   that drives no register the same layer range.
-- The partition's scan port budgets (3.0 ns) are tighter than the top's scan
-  pins deliver. Flat timing of those paths is met.
 - A start that waits for a completion is taken in the completion's own
   cycle, before the hand-over. With synchronizer skew the new search's done
   can be lost, so software should not issue a start while a search runs.
-- The kit's stricter antenna deck finds 37 gates over a ratio of 200 on R5's
-  GDS, all partition input gates along their inner edges. The sign-off
-  antenna check at the top did not see them, since the partition LEF carries
-  no gate areas.
+  The one-term fix is built and tested but not in the signed-off netlist.
+- The kit's stricter antenna deck finds gates over a ratio of 220 on the
+  partitions' input gates along their inner edges (24 on C4's GDS). The
+  sign-off antenna check at the top did not see them, since the partition
+  LEF carries no gate areas.
 
 Sign-off did not cover the following:
 

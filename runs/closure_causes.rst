@@ -7,6 +7,12 @@ clones), E1 to E3 (route ECO rounds tried alone on a routed database) and G2
 to G4 (global route trials) of the table. Each section says what the reports
 showed, whether they confirmed the suspected cause, and what changed.
 
+C5, one ``make signoff`` from a clean checkout of c5d46cb, ends in SIGNOFF
+PASS at both levels, and again with the release bars. Its flat timing meets
+setup by 0.094 ns and hold by 0.023 ns, and the skew across ``clk`` reads
+0.643 ns at slow. The partition budgets miss on one link (Balance after
+routing), and the routing layers and the stricter antenna deck stay open.
+
 C3 was the first run since R5 to reach the top's sign-off. Setup (+0.163 ns)
 and hold (+0.079 ns) passed there, and one slew net failed (see Electrical
 limits). Flat timing across both levels still missed by 0.175 ns inside a
@@ -359,6 +365,21 @@ Setup, first routed round              -0.110 ns -0.097 ns
 
 C4's routed spread and insertion are from its final database, T7's from
 the database after the first ECO round, both with the flow's extraction.
+
+Balance after routing
+---------------------
+
+C5's tree stage balanced the partitions' mean register arrival against the
+top's within the 0.05 ns tolerance (11 tap delay stages a branch). Routed
+and extracted, the partitions' registers arrive at 3.353 ns on average at
+slow and the top's at 3.608 ns, 0.255 ns apart. The top's registers that
+capture ``u_part3``'s ``cout_*`` are then late enough that the partition's
+output minimum budget of 0.0 ns breaks, by 0.233 ns at slow and 0.101 ns at
+fast (``make budgets``), while flat hold on the link is met by 0.023 ns at
+fast. Two fixes are open, neither tried: balancing on a routed estimate of
+the tap branches, or hold margin at the top on the links from the
+partitions. The other partitions' links meet their budgets with margin,
+because the next partition's inputs carry hold delay for -0.5 ns.
 
 Antenna
 -------

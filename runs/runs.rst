@@ -559,6 +559,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - clock wire estimate 1.0 ohm/um; top register spread 0.519 ns routed (flow extraction, first round) against 0.744 ns in C4; ECO round 3 clean
+   * - C5
+     - both
+     - c5d46cb
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.254 top
+     - 0
+     - +0.066 part, +0.033 top
+     - 0
+     - 0
+     - 519,219 part, 4,284,587 top
+     - one ``make signoff`` from a clean clone, 2 h 18 min; caf_part and caf_top SIGNOFF PASS, and again with ``--release``; flat timing +0.094 ns setup, +0.023 ns hold; skew 0.643 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.233 ns), layers fail, handover fails on the signed-off RTL
 
 Records
 -------

@@ -32,5 +32,5 @@ status=0
 $OUT/obj/Vcaf_tb +test=handover +seed=9 +period_ns=7.5 > $OUT/run.log 2>&1 || status=$?
 grep -v '^- ' $OUT/run.log
 [ $status -eq 0 ] || { echo "HANDOVER FAIL: bench exited with $status"; exit 1; }
-! grep -q "BENCH FAIL" $OUT/run.log
+if grep -q "BENCH FAIL" $OUT/run.log; then echo "HANDOVER FAIL: the bench reports a failure"; exit 1; fi
 [ "$(grep -v '^- ' $OUT/run.log | tail -n 1)" = "BENCH PASS" ]
