@@ -361,10 +361,10 @@ below are from that run.
   cycle, before the hand-over. With synchronizer skew the new search's done
   can be lost, so software should not issue a start while a search runs.
   The one-term fix is built and tested but not in the signed-off netlist.
-- The kit's stricter antenna deck finds gates over a ratio of 220 on the
-  partitions' input gates along their inner edges (24 on C4's GDS). The
-  sign-off antenna check at the top did not see them, since the partition
-  LEF carries no gate areas.
+- The kit's stricter antenna deck finds 18 gates over a ratio of 220 on
+  C5's GDS (the highest 1148.0), inside the partitions near their edges
+  facing the spine and channel. The sign-off antenna check at the top did
+  not see them, since the partition LEF carries no gate areas.
 
 Sign-off did not cover the following:
 

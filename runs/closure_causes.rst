@@ -376,10 +376,21 @@ slow and the top's at 3.608 ns, 0.255 ns apart. The top's registers that
 capture ``u_part3``'s ``cout_*`` are then late enough that the partition's
 output minimum budget of 0.0 ns breaks, by 0.233 ns at slow and 0.101 ns at
 fast (``make budgets``), while flat hold on the link is met by 0.023 ns at
-fast. Two fixes are open, neither tried: balancing on a routed estimate of
-the tap branches, or hold margin at the top on the links from the
-partitions. The other partitions' links meet their budgets with margin,
-because the next partition's inputs carry hold delay for -0.5 ns.
+fast. The other partitions' links meet their budgets with margin, because
+the next partition's inputs carry hold delay for -0.5 ns.
+
+The balance adds the partition's own insertion from its clock tree log
+(mean 1.399 ns at slow in C5) to the estimated tap arrival (2.224 ns). Both
+came out shorter in place. Routed, the taps arrive at 2.124 ns, and the
+partition's registers 1.229 ns after the tap in flat timing, against
+1.393 ns in the partition's own level report. The partition is timed on its
+own with a ``sg13g2_buf_4`` driving its clock pin, while the H drives it with
+a ``sg13g2_buf_16`` beside the pin, so the partition's own figure is
+0.16 ns long for the top. The two errors add up to the 0.255 ns. The fix is
+to take the partition's insertion as the views' tree arcs give it, which the
+tree stage already reports (3.299 to 3.728 ns for the partition registers
+against 3.556 to 3.804 ns from the log), and to subtract the tap's routed
+shortfall. It was found after C5 and has not been tried.
 
 Antenna
 -------
@@ -395,6 +406,9 @@ count under the stricter rule.
 The same deck on C4's top GDS (run A2, 14 minutes) reports 24 gates, all
 over 220, the highest at 946.9, again at the partitions' inner edges
 (x = 995 to 1,029 um and 1,549 um). As in R5, the partitions' own input
-diodes do not count there. We did not find why, nor try a fix (wire
-jumpers near the partitions' input pins, or larger input gates). The item
-is open.
+diodes do not count there. On C5's GDS (run A3, 12 minutes) it reports 18
+gates, all over 220, the highest at 1148.0, inside the partitions within
+about 100 um of their edges facing the spine and channel (for example at
+(1,622.6, 943.4) um in ``u_part2``). We did not find why the partitions'
+diodes do not count, nor try a fix (wire jumpers near the partitions' input
+pins, or larger input gates). The item is open.

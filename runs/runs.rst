@@ -570,6 +570,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,284,587 top
      - one ``make signoff`` from a clean clone, 2 h 18 min; caf_part and caf_top SIGNOFF PASS, and again with ``--release``; flat timing +0.094 ns setup, +0.023 ns hold; skew 0.643 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.233 ns), layers fail, handover fails on the signed-off RTL
+   * - A3
+     - caf_top
+     - C5's GDS
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18 gates over the ratio of 220, the highest 1148.0, inside the partitions near their edges facing the spine and channel (Antenna record)
 
 Records
 -------

@@ -65,7 +65,8 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan, resets and known limits.
+  modes, scan, resets and known limits. `make handoff` ran on C5's
+  databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance) and `make excerpts` (runs/flat_timing.rst, runs/clock_tree.rst),
   both from C5.
@@ -87,9 +88,9 @@ Open, each in signoff/pending with its figure:
   bar 85%), since the fix makes one mutant unreachable from the ports, so the
   fix is not in release 1.0. Software must not issue a start while a search
   runs.
-- antenna_strict: the kit's stricter antenna deck finds 24 gates over a
-  ratio of 220 on C4's GDS, all partition input gates along their inner
-  edges. Not fixed.
+- antenna_strict: the kit's stricter antenna deck finds 18 gates over a
+  ratio of 220 on C5's GDS (the highest 1148.0), all inside the partitions
+  near their edges facing the spine and channel. Not fixed.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
