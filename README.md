@@ -17,7 +17,9 @@ c5d46cb, with `build/` linked to an empty folder. It took 2 h 18 min. Both
 levels end in SIGNOFF PASS, and again with `signoff run --release`. The
 project's own checks pass except the partition budgets, the routing layers
 and the hand-over bench run, which are listed under Open with the stricter
-antenna deck.
+antenna deck, so `make signoff` itself ends with "own checks" failed. The
+commit is tagged `release-1.0`; later commits change only the records, the
+documents, the pending list and the hand-over script.
 
 The RTL is frozen; the RTL changes since freeze and their reasons are in the
 plan (RTL changes after freeze). The run records are in runs/, and the
