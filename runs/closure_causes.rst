@@ -390,7 +390,27 @@ a ``sg13g2_buf_16`` beside the pin, so the partition's own figure is
 to take the partition's insertion as the views' tree arcs give it, which the
 tree stage already reports (3.299 to 3.728 ns for the partition registers
 against 3.556 to 3.804 ns from the log), and to subtract the tap's routed
-shortfall. It was found after C5 and has not been tried.
+shortfall. It was found after C5.
+
+Trial T8 took the partition's insertion from the views' arcs (mean 1.192 ns
+in place at slow, against 1.399 ns from the log) and rebuilt the top's tree,
+route and ECO from C5's placement and partition. The balance then put 13
+tap delay stages in each branch instead of 11, and the routed taps arrive at
+2.320 ns. With the flow's extraction:
+
+====================================== ========= =========
+Figure                                 C5        T8
+====================================== ========= =========
+``u_part3`` ``cout_*`` minimum, slow   -0.233 ns -0.035 ns
+``u_part3`` ``cout_*`` minimum, fast   -0.101 ns pass
+Flat setup, slow func                  +0.094 ns +0.104 ns
+Flat hold, fast func                   +0.023 ns +0.076 ns
+Skew across ``clk``, slow              0.643 ns  0.496 ns
+====================================== ========= =========
+
+C5's figures are from sign-off's extraction, T8's from the flow's. The change
+is on the branch ``balance`` and is not in release 1.0. The tap estimate's
+shortfall is still to be taken out.
 
 Antenna
 -------

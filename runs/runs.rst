@@ -581,6 +581,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - 18 gates over the ratio of 220, the highest 1148.0, inside the partitions near their edges facing the spine and channel (Antenna record)
+   * - T8
+     - caf_top
+     - balance branch, from c5d46cb
+     - tree, route and ECO from C5's placement and partition
+     - +0.104
+     - 0
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 
+     - partition insertion from the views' arcs; 13 tap delay stages; u_part3 ``cout_*`` minimum -0.035 ns at slow (C5 -0.233 ns), flat skew 0.496 ns, flow extraction; not signed off
 
 Records
 -------

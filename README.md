@@ -77,7 +77,8 @@ Open, each in signoff/pending with its figure:
 - part_budgets: u_part3's `cout_*` may change 0.233 ns before the partition's
   mean clock arrival at slow (budget 0.0 ns), because the routed partitions
   are clocked 0.255 ns ahead of the top. Flat hold on the link is met by
-  0.023 ns. `make budgets` fails.
+  0.023 ns. `make budgets` fails. A balance fix on the branch `balance`
+  brought the miss to -0.035 ns in a top trial (T8), not signed off.
 - routing_layers: 288 of the top's own clock nets use TopMetal1, and
   clknet_h_trunk_0 runs below Metal5. The global router gives one layer
   range to every clock net that drives no register. `make layers-final`
