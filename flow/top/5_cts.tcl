@@ -91,7 +91,10 @@ foreach corner {slow fast} {
     [dict get $part_insertion $corner max] $part_clock_log]
 }
 
-# The views' arcs serve the figures only.
+# The views' arcs set where the partition's registers lie in place. The
+# partition's own report is timed with a sg13g2_buf_4 on its clock pin, where
+# the H drives it with a sg13g2_buf_16, which read 0.16 ns long in C5. The
+# mean keeps its place between the report's earliest and latest arrival.
 set part_view_tree [dict create]
 foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
   set view [open $::env($variable)]
@@ -106,6 +109,14 @@ foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
   }
   puts [format "partition view %s: clock tree path min %.3f max %.3f ns" $corner \
     [dict get $part_view_tree $corner min] [dict get $part_view_tree $corner max]]
+  set report [dict get $part_insertion $corner]
+  set place [expr {([dict get $report mean] - [dict get $report min]) / ([dict get $report max] - [dict get $report min])}]
+  set view_min [dict get $part_view_tree $corner min]
+  set view_max [dict get $part_view_tree $corner max]
+  dict set part_insertion $corner [dict create count [dict get $report count] min $view_min max $view_max \
+    mean [expr {$view_min + $place * ($view_max - $view_min)}]]
+  puts [format "partition insertion %s in place: mean %.3f ns (min %.3f, max %.3f)" $corner \
+    [dict get $part_insertion $corner mean] $view_min $view_max]
 }
 
 # CLOCK PORT, TAPS AND BLOCKAGES
