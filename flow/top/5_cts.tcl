@@ -451,8 +451,14 @@ proc register_arrivals {corner} {
   return $times
 }
 
+# The H runs on Metal5 and TopMetal1, far below the clock wires' estimated
+# 1.0 ohm/um, so its taps arrive earlier once routed: 0.100 ns at slow in C5
+# (2.224 estimated, 2.124 routed) and 0.094 ns in T8 (2.414, 2.320), 0.051 ns
+# at fast in T8. The partitions' mean is taken at the routed tap.
+set tap_routed_shortfall [dict create slow 0.095 fast 0.050]
 proc partition_mean {corner} {
-  return [expr {[mean [tap_arrivals $corner]] + [dict get $::part_insertion $corner mean]}]
+  return [expr {[mean [tap_arrivals $corner]] - [dict get $::tap_routed_shortfall $corner] \
+    + [dict get $::part_insertion $corner mean]}]
 }
 
 # Legalizing, with a count of the clock buffers that it moves far.
@@ -787,8 +793,8 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # CLOCK TREE FIGURES
-# Partition registers are counted as their tap arrival plus the partition's
-# own insertion delay.
+# Partition registers are counted as their routed tap arrival plus the
+# partition's own insertion delay.
 proc report_clock_tree {title} {
   foreach corner {slow fast} {
     set inside [dict get $::part_insertion $corner]
@@ -802,8 +808,9 @@ proc report_clock_tree {title} {
     set high [tcl::mathfunc::max {*}$core]
     puts [format "%s %s: insertion to %d top registers min %.3f max %.3f mean %.3f ns, spread %.3f ns" \
       $title $corner [llength $core] $low $high [mean $core] [expr {$high - $low}]]
-    set part_low [expr {[tcl::mathfunc::min {*}$taps] + [dict get $inside min]}]
-    set part_high [expr {[tcl::mathfunc::max {*}$taps] + [dict get $inside max]}]
+    set shortfall [dict get $::tap_routed_shortfall $corner]
+    set part_low [expr {[tcl::mathfunc::min {*}$taps] - $shortfall + [dict get $inside min]}]
+    set part_high [expr {[tcl::mathfunc::max {*}$taps] - $shortfall + [dict get $inside max]}]
     puts [format "%s %s: insertion to partition registers min %.3f max %.3f mean %.3f ns" \
       $title $corner $part_low $part_high [partition_mean $corner]]
     set view [dict get $::part_view_tree $corner]
