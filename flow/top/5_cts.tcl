@@ -91,7 +91,10 @@ foreach corner {slow fast} {
     [dict get $part_insertion $corner max] $part_clock_log]
 }
 
-# The views' arcs serve the figures only.
+# The views' arcs set where the partition's registers lie in place. The
+# partition's own report is timed with a sg13g2_buf_4 on its clock pin, where
+# the H drives it with a sg13g2_buf_16, which read 0.16 ns long in C5. The
+# mean keeps its place between the report's earliest and latest arrival.
 set part_view_tree [dict create]
 foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
   set view [open $::env($variable)]
@@ -106,6 +109,14 @@ foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
   }
   puts [format "partition view %s: clock tree path min %.3f max %.3f ns" $corner \
     [dict get $part_view_tree $corner min] [dict get $part_view_tree $corner max]]
+  set report [dict get $part_insertion $corner]
+  set place [expr {([dict get $report mean] - [dict get $report min]) / ([dict get $report max] - [dict get $report min])}]
+  set view_min [dict get $part_view_tree $corner min]
+  set view_max [dict get $part_view_tree $corner max]
+  dict set part_insertion $corner [dict create count [dict get $report count] min $view_min max $view_max \
+    mean [expr {$view_min + $place * ($view_max - $view_min)}]]
+  puts [format "partition insertion %s in place: mean %.3f ns (min %.3f, max %.3f)" $corner \
+    [dict get $part_insertion $corner mean] $view_min $view_max]
 }
 
 # CLOCK PORT, TAPS AND BLOCKAGES
@@ -440,8 +451,14 @@ proc register_arrivals {corner} {
   return $times
 }
 
+# The H runs on Metal5 and TopMetal1, far below the clock wires' estimated
+# 1.0 ohm/um, so its taps arrive earlier once routed: 0.100 ns at slow in C5
+# (2.224 estimated, 2.124 routed) and 0.094 ns in T8 (2.414, 2.320), 0.051 ns
+# at fast in T8. The partitions' mean is taken at the routed tap.
+set tap_routed_shortfall [dict create slow 0.095 fast 0.050]
 proc partition_mean {corner} {
-  return [expr {[mean [tap_arrivals $corner]] + [dict get $::part_insertion $corner mean]}]
+  return [expr {[mean [tap_arrivals $corner]] - [dict get $::tap_routed_shortfall $corner] \
+    + [dict get $::part_insertion $corner mean]}]
 }
 
 # Legalizing, with a count of the clock buffers that it moves far.
@@ -776,8 +793,8 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # CLOCK TREE FIGURES
-# Partition registers are counted as their tap arrival plus the partition's
-# own insertion delay.
+# Partition registers are counted as their routed tap arrival plus the
+# partition's own insertion delay.
 proc report_clock_tree {title} {
   foreach corner {slow fast} {
     set inside [dict get $::part_insertion $corner]
@@ -791,8 +808,9 @@ proc report_clock_tree {title} {
     set high [tcl::mathfunc::max {*}$core]
     puts [format "%s %s: insertion to %d top registers min %.3f max %.3f mean %.3f ns, spread %.3f ns" \
       $title $corner [llength $core] $low $high [mean $core] [expr {$high - $low}]]
-    set part_low [expr {[tcl::mathfunc::min {*}$taps] + [dict get $inside min]}]
-    set part_high [expr {[tcl::mathfunc::max {*}$taps] + [dict get $inside max]}]
+    set shortfall [dict get $::tap_routed_shortfall $corner]
+    set part_low [expr {[tcl::mathfunc::min {*}$taps] - $shortfall + [dict get $inside min]}]
+    set part_high [expr {[tcl::mathfunc::max {*}$taps] - $shortfall + [dict get $inside max]}]
     puts [format "%s %s: insertion to partition registers min %.3f max %.3f mean %.3f ns" \
       $title $corner $part_low $part_high [partition_mean $corner]]
     set view [dict get $::part_view_tree $corner]
