@@ -51,9 +51,11 @@ module top_cross_clk (
   // START HANDSHAKE
   // A start is taken only once the previous completion has been handed
   // over, so the AHB side sees every done before the next acknowledge.
+  // done holds it off in the completion's own cycle, in which busy has
+  // already fallen but done_request has not yet risen.
   logic take_now;
 
-  assign take_now = start_seen & ~start_acknowledge & core_idle & ~done_request & ~acknowledge_seen;
+  assign take_now = start_seen & ~start_acknowledge & core_idle & ~done & ~done_request & ~acknowledge_seen;
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
