@@ -1361,23 +1361,24 @@ module caf_tb;
   endtask
 
   // A start pending when a search completes is taken only after the
-  // completion has been handed over, so irq rises before its request.
-  task automatic test_handover();
+  // completion has been handed over, so irq rises before its request. The
+  // pending start then runs to its own completion, which must set done again.
+  task automatic run_handover(input int slot);
     int s;
     int queued;
+    int setups;
     int request_cycle;
     int irq_cycle;
-    load_case(0, case_choice == "" ? "short" : case_choice);
-    bring_up();
-    reg_write(REG_IRQ_ENABLE, 32'h1);
-    s = expect_search(0, 1'b1);
+    m_ready_mode = 0;
+    s = expect_search(slot, 1'b1);
+    setups = setups_done;
     fork
-      play_stream(0, s, 0, case_pairs[0] - 1, 1'b0, 1'b1, 1'b0);
+      play_stream(slot, s, 0, case_pairs[slot] - 1, 1'b0, 1'b1, 1'b0);
     join_none
     wait_request_taken(s, 1);
-    while (setups_done == 0) @(posedge hclk);
+    while (setups_done == setups) @(posedge hclk);
     reg_write(REG_CTRL, 32'h1);
-    queued = expect_search(0, 1'b0);
+    queued = expect_search(slot, 1'b1);
     reg_expect(REG_STATUS, STATUS_BUSY | STATUS_PENDING, STATUS_FLAGS, "STATUS with a start pending");
     wait_search_done(s);
 
@@ -1392,9 +1393,23 @@ module caf_tb;
              request_cycle);
     if (request_cycle < 0) fail("no request from the pending start");
     else if (irq_cycle < 0 || request_cycle < irq_cycle) fail("the pending start sent its request before irq rose");
-    check_completion(0, 1'b1);
+    check_completion(slot, 1'b1);
     if (search_req_taken[queued] != 1) fail("request of the pending start not taken");
+    reg_expect(REG_STATUS, STATUS_BUSY, STATUS_FLAGS, "STATUS while the pending start runs");
+
+    // the pending start's own search
     wait (!player_active);
+    extend_deadline(real'(case_pairs[slot]) * 5.0 * clk_period * 2.0);
+    play_stream(slot, queued, 0, case_pairs[slot] - 1, 1'b0, 1'b0, 1'b0);
+    wait_search_done(queued);
+    check_completion(slot);
+  endtask
+
+  task automatic test_handover();
+    load_case(0, case_choice == "" ? "short" : case_choice);
+    bring_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    run_handover(0);
   endtask
 
   task automatic test_backpressure();
@@ -2095,7 +2110,11 @@ module caf_tb;
         else test_single_case("mask");
       end
       "ties":         test_completion_clear();
-      "dwell":        test_busy_done();
+      "dwell": begin
+        test_busy_done();
+        load_case(1, "short");
+        run_handover(1);
+      end
       "backpressure": test_backpressure();
       "core_reset":   test_core_reset();
       "ahb_reset":    test_ahb_reset();
