@@ -39,8 +39,9 @@ set_output_delay {*}$outside -max 3.7 [get_ports cout_*]
 # mean clock arrival.
 set_output_delay {*}$outside -min 0.0 [get_ports cout_*]
 
-# Scan ports reach the top's scan pins through the spine, like the subband bus.
-set_input_delay {*}$outside -max 3.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min -0.5 [get_ports scan_in*]
-set_output_delay {*}$outside -max 3.0 [get_ports scan_out*]
+# Scan ports run straight to the top's scan pins. Their maximum delays
+# follow the period and are set in each mode's constraints. The top's scan
+# pins have a minimum input delay of 0.0 ns and only wire and buffers follow,
+# so scan_in needs no OCV allowance below zero.
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

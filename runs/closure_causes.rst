@@ -7,6 +7,12 @@ clones), E1 to E3 (route ECO rounds tried alone on a routed database) and G2
 to G4 (global route trials) of the table. Each section says what the reports
 showed, whether they confirmed the suspected cause, and what changed.
 
+C5, one ``make signoff`` from a clean checkout of c5d46cb, ends in SIGNOFF
+PASS at both levels, and again with the release bars. Its flat timing meets
+setup by 0.094 ns and hold by 0.023 ns, and the skew across ``clk`` reads
+0.643 ns at slow. The partition budgets miss on one link (Balance after
+routing), and the routing layers and the stricter antenna deck stay open.
+
 C3 was the first run since R5 to reach the top's sign-off. Setup (+0.163 ns)
 and hold (+0.079 ns) passed there, and one slew net failed (see Electrical
 limits). Flat timing across both levels still missed by 0.175 ns inside a
@@ -283,6 +289,129 @@ ranges, so the flow keeps its settings and the routing layer item stays
 open. The long sixth-level nets come from the clusters that straddle the
 strip and the spine (The top's clock tree).
 
+Flat timing against sign-off
+----------------------------
+
+In C4 the partition's sign-off read +0.093 ns on the path from
+``a_sample[0]`` to ``g_lane[2].u_lane.product_ri[15]``, while the flow's
+final report read -0.195 ns and flat timing -0.175 ns on the same path.
+Flat timing with sign-off's own netlists and extraction still read
+-0.179 ns, so the extraction was ruled out. Two causes remained:
+
+- Sign-off times the standard cells with the Liberty of the installed flow's
+  platform (revision 0.1.3), while the flow and flat timing read the kit's
+  own files (revision 0.1.4), whose cells on this path are 4 to 6% slower
+  (``sg13g2_xor2_1`` 0.284 against 0.272 ns). The data path took 6.752 ns
+  in flat timing against 6.496 ns at sign-off, with the clock paths within
+  0.015 ns. We keep the kit's newer files in the flow and in our own
+  checks, which makes them the stricter of the two.
+- The partition's timing ECO repaired fanout with two ``sg13g2_buf_1`` on
+  ``a_sample[0]`` (0.601 and 0.575 ns). Setup read -0.046 ns before the ECO
+  and -0.197 ns once the buffers were routed, and the ECO rounds after it
+  repaired only hold.
+
+The ECO rounds of the partition now also repair setup by sizing and pin
+swaps, as the top's do. In trial P12, from C4's clock tree database, round 1
+read -0.227 ns, and two resized cells took it to +0.121 ns in round 2.
+
+Flat timing, the level reports and the budget check now read sign-off's
+netlists and extraction (the folders ``layout`` and ``parasitics`` of each
+level's sign-off output), so that our figures and sign-off's rest on the
+same wires.
+
+Scan port budgets
+-----------------
+
+The partition's scan ports had the spine budget of 3.0 ns in both modes,
+which the top as built does not give (see the plan, Partition budgets).
+They now follow the top's scan pins: 5.0 ns in functional mode and 18.0 ns
+in shift, with 24 ns for ``rst_n`` in shift. In P12, the first chain
+registers behind ``scan_in`` then missed hold by 0.105 and 0.080 ns at the
+fast corner, and ``repair_timing`` left them (RSZ-0064), since the
+-0.5 ns minimum input delay called for about 0.5 ns of delay at the slow
+corner and the new maximum left 0.335 ns of setup. The top's scan pins have
+a minimum input delay of 0.0 ns, so the minimum for ``scan_in`` is now
+0.0 ns. A hold miss that repair leaves is now given a delay cell in front of
+its pin where setup has 0.8 ns to spare.
+
+Skew after routing
+------------------
+
+C4's top registers spread over 0.489 ns in the tree stage's estimate and
+0.744 ns once routed and extracted (0.689 ns with sign-off's extraction).
+The earliest and the latest registers both sat behind padding buffers, and
+the latest behind sixth-level tree nets of up to 2.8 mm, such as
+``clknet_6_56_0_clknet_core_regs`` (0.521 pF, 0.79 ns of wire). The top's
+routed clock nets ran 45% on Metal4, 14% each on Metal2, Metal3 and
+Metal5, and 12% on TopMetal1, about 1.0 ohm/um, while the tree stage
+estimated every clock wire at 2.5 ohm/um. Long nets were estimated far too
+slow, and the padding added on that estimate overshot.
+
+The top's clock wire estimate is now 1.0 ohm/um at the same capacitance.
+Trial T7 rebuilt the top's tree from C4's placement:
+
+====================================== ========= =========
+Figure (slow corner)                   C4        T7
+====================================== ========= =========
+Padding buffers                        2,769     1,918
+Tap delay stages a branch              16        11
+Top register spread, tree estimate     0.489 ns  0.349 ns
+Top register spread, routed            0.744 ns  0.519 ns
+Top insertion max, routed              4.417 ns  3.991 ns
+Hold buffers at the tree stage         486       349
+Setup at global route, before repair   -2.217 ns -0.541 ns
+Setup, first routed round              -0.110 ns -0.097 ns
+====================================== ========= =========
+
+C4's routed spread and insertion are from its final database, T7's from
+the database after the first ECO round, both with the flow's extraction.
+
+Balance after routing
+---------------------
+
+C5's tree stage balanced the partitions' mean register arrival against the
+top's within the 0.05 ns tolerance (11 tap delay stages a branch). Routed
+and extracted, the partitions' registers arrive at 3.353 ns on average at
+slow and the top's at 3.608 ns, 0.255 ns apart. The top's registers that
+capture ``u_part3``'s ``cout_*`` are then late enough that the partition's
+output minimum budget of 0.0 ns breaks, by 0.233 ns at slow and 0.101 ns at
+fast (``make budgets``), while flat hold on the link is met by 0.023 ns at
+fast. The other partitions' links meet their budgets with margin, because
+the next partition's inputs carry hold delay for -0.5 ns.
+
+The balance adds the partition's own insertion from its clock tree log
+(mean 1.399 ns at slow in C5) to the estimated tap arrival (2.224 ns). Both
+came out shorter in place. Routed, the taps arrive at 2.124 ns, and the
+partition's registers 1.229 ns after the tap in flat timing, against
+1.393 ns in the partition's own level report. The partition is timed on its
+own with a ``sg13g2_buf_4`` driving its clock pin, while the H drives it with
+a ``sg13g2_buf_16`` beside the pin, so the partition's own figure is
+0.16 ns long for the top. The two errors add up to the 0.255 ns. The fix is
+to take the partition's insertion as the views' tree arcs give it, which the
+tree stage already reports (3.299 to 3.728 ns for the partition registers
+against 3.556 to 3.804 ns from the log), and to subtract the tap's routed
+shortfall. It was found after C5.
+
+Trial T8 took the partition's insertion from the views' arcs (mean 1.192 ns
+in place at slow, against 1.399 ns from the log) and rebuilt the top's tree,
+route and ECO from C5's placement and partition. The balance then put 13
+tap delay stages in each branch instead of 11, and the routed taps arrive at
+2.320 ns. With the flow's extraction:
+
+====================================== ========= =========
+Figure                                 C5        T8
+====================================== ========= =========
+``u_part3`` ``cout_*`` minimum, slow   -0.233 ns -0.035 ns
+``u_part3`` ``cout_*`` minimum, fast   -0.101 ns pass
+Flat setup, slow func                  +0.094 ns +0.104 ns
+Flat hold, fast func                   +0.023 ns +0.076 ns
+Skew across ``clk``, slow              0.643 ns  0.496 ns
+====================================== ========= =========
+
+C5's figures are from sign-off's extraction, T8's from the flow's. The change
+is on the branch ``balance`` and is not in release 1.0. The tap estimate's
+shortfall is still to be taken out.
+
 Antenna
 -------
 
@@ -292,4 +421,14 @@ a driver joined only by a higher metal does not count) ran on R5's GDS in
 and the highest at 959.5. All lie along the partitions' inner edges
 (x = 1,000 to 1,060 um and 1,540 to 1,560 um), on the partitions' input
 gates that long top wires reach. The partitions' own input diodes do not
-count under the stricter rule. The item is open.
+count under the stricter rule.
+
+The same deck on C4's top GDS (run A2, 14 minutes) reports 24 gates, all
+over 220, the highest at 946.9, again at the partitions' inner edges
+(x = 995 to 1,029 um and 1,549 um). As in R5, the partitions' own input
+diodes do not count there. On C5's GDS (run A3, 12 minutes) it reports 18
+gates, all over 220, the highest at 1148.0, inside the partitions within
+about 100 um of their edges facing the spine and channel (for example at
+(1,622.6, 943.4) um in ``u_part2``). We did not find why the partitions'
+diodes do not count, nor try a fix (wire jumpers near the partitions' input
+pins, or larger input gates). The item is open.

@@ -159,6 +159,41 @@ proc next_size {master} {
   return $best
 }
 
+# Endpoints that repair_timing leaves under the hold margin (RSZ-0064) get a
+# delay cell in front of their pin, where setup has room for it. The paths
+# are read out before any edit, since an edit frees them.
+proc delay_hold_misses {margin setup_room} {
+  set misses [dict create]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {![dict exists $misses $name]} {
+        dict set misses $name [list $corner [get_property $path_end slack]]
+      }
+    }
+  }
+  set added 0
+  set dbu [[ord::get_db_block] getDefUnits]
+  dict for {name miss} $misses {
+    lassign $miss corner slack
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set text [format "%s: hold %.3f ns at %s, setup %.3f ns" $name $slack $corner $setup]
+    if {$setup < $setup_room} {
+      puts "  $text, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_delay -net_name hold_delay_net
+    incr added
+    puts "  $text, delay cell added"
+  }
+  return $added
+}
+
 if {$step eq "global"} {
   # PORT DIODES
   # The abstract carries no antenna values, so the top's wires to the pins
@@ -271,7 +306,7 @@ if {$step eq "detail"} {
   set antennas [route_antennas]
   puts "detailed route: $violations routing and $antennas antenna violations"
 
-  # ELECTRICAL ECO
+  # ECO ROUNDS
   # Repair runs on estimated wires. Once the wires are extracted, a driver
   # can still be over its capacitance or slew limit (a buffer on a 700 um
   # wire to an SRAM data pin had 311 fF against 300 at the slow corner).
@@ -283,6 +318,11 @@ if {$step eq "detail"} {
   # hold by 0.14 ns), so each round repairs hold as well. Hold is repaired to
   # 0.08 ns, since a hold buffer estimated at +0.037 ns read -0.104 ns once
   # routed and extracted.
+  #
+  # Setup is repaired in each round too, by sizing and pin swaps only. In C4
+  # the timing ECO's fanout repair put two sg13g2_buf_1 on a_sample[0], and
+  # once they were routed setup fell from -0.046 to -0.197 ns with no round
+  # left to size them.
   set rounds 5
   for {set round 1} {$round <= $rounds} {incr round} {
     write_db $part_dir/6_route_check.odb
@@ -297,12 +337,23 @@ if {$step eq "detail"} {
     puts "electrical eco $round: [llength $drivers] drivers within 90% of a capacitance or slew limit: [lmap inst $drivers {$inst getName}]"
     read_spef -corner slow $part_dir/6_route_check_slow.spef
     report_slack "electrical eco $round"
+    set setup_wns [slack_ns slow worst max]
     set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
-    if {(![llength $drivers] && $hold_wns >= 0.0) || $round == $rounds} break
+    if {(![llength $drivers] && $setup_wns >= 0.0 && $hold_wns >= 0.0) || $round == $rounds} break
     remove_fillers
     set cells_before [cell_state]
     global_route -start_incremental
+    # Changed nets are estimated from placement, after fill removal so that
+    # the estimate is not stale (EST-0104), with the extracted wires read
+    # over it again.
+    estimate_parasitics -placement
+    read_spef -corner slow $part_dir/6_route_check_slow.spef
+    read_spef -corner fast $part_dir/6_route_check_fast.spef
+    if {$setup_wns < 0.1} {
+      repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+    }
     repair_timing -hold -hold_margin 0.08 -verbose
+    puts "hold delay cells: [delay_hold_misses 0.0 0.8]"
     # Upsizing comes after repair: the resizer rebuilds a changed net from
     # the global route, which no longer reaches a swapped cell's pins
     # (RSZ-0074). A swap's effect on hold is repaired in the next round.
