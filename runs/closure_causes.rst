@@ -429,6 +429,23 @@ over 220, the highest at 946.9, again at the partitions' inner edges
 diodes do not count there. On C5's GDS (run A3, 12 minutes) it reports 18
 gates, all over 220, the highest at 1148.0, inside the partitions within
 about 100 um of their edges facing the spine and channel (for example at
-(1,622.6, 943.4) um in ``u_part2``). We did not find why the partitions'
-diodes do not count, nor try a fix (wire jumpers near the partitions' input
-pins, or larger input gates). The item is open.
+(1,622.6, 943.4) um in ``u_part2``).
+
+Each of A3's gates is the input of a hold delay cell (``sg13g2_dlygate4sd3_1``)
+that the partition's hold repair put on a port net (``cin_data[13]``,
+``cfg_lag_start[5]`` and others), 30 to 100 um inside the pin. The net has its
+port diode beside the pin, but the router joins gate and diode only on Metal4
+or above. The top's wire reaches the pin on Metal3, so while the metals below
+are etched the gate carries the top's wire and its own with no diode. The
+partition alone passes the same deck (0 violations on C5's partition GDS).
+
+Trial N1 (branch ``antenna``) moved each port diode beside the gate that it
+protects after hold repair, and we streamed C5's top DEF with that partition.
+The deck then reports 14 gates over 220 and a highest ratio of 694.6, against
+18 and 1148.0. The partition's timing was unchanged (slow setup +0.126 ns,
+fast hold +0.050 ns). It is not a fix. Near the pins the legalizer left the
+diodes up to 24 um from their gates, and the router joined them on Metal5
+(``cfg_lag_stride[6]``: pin on Metal3, gate reached by Metal3 and Metal4,
+diode by a 24 um Metal5 jumper). A fix needs the diode joined below Metal3,
+for example a diode in the top's channel beside each partition input pin, or
+room kept beside the hold cells. N1 is not in C6, and the item is open.
