@@ -339,32 +339,33 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-Both levels pass sign-off, in the regular run and with the release bars, in
-run C5 (one ``make signoff`` from a clean checkout of c5d46cb). The figures
-below are from that run.
+The figures below are from run C6 (one ``make signoff`` from a clean checkout
+of 8cfc154), which carries release 1.1.
 
-- ``caf_part``: setup +0.329 ns, hold +0.066 ns at sign-off.
-- ``caf_top``: setup +0.254 ns, hold +0.033 ns at sign-off, timed with the
+- ``caf_part`` passes sign-off, also with the release bars: setup
+  +0.329 ns, hold +0.066 ns.
+- ``caf_top`` is not signed off. Every sign-off check passes but the mutant
+  bar of the testbench (25 of 30 caught, bar 85%), which does not concern
+  the netlist. Setup +0.259 ns, hold +0.053 ns at sign-off, timed with the
   partition's Liberty views. Flat timing across both levels, with
-  sign-off's extraction and the kit's own Liberty, meets setup by 0.094 ns
-  and hold by 0.023 ns.
+  sign-off's extraction and the kit's own Liberty, meets setup by 0.101 ns
+  and hold by 0.022 ns.
 - The link from ``u_part3``'s ``cout_*`` to the top's scheduler breaks the
-  partition's output budget (data may change 0.233 ns before the mean clock
-  arrival at slow, against 0.0 ns), because the partitions' registers are
-  clocked 0.255 ns ahead of the top's on average. Flat hold on that link is
-  met by 0.023 ns at fast, which leaves little for a chip that times it
-  again with other parasitics.
-- The top's own clock nets below the H use TopMetal1 (288 nets), and one H
-  net runs below Metal5, because the global router gives every clock net
+  partition's output budget (data may change 0.025 ns before the mean clock
+  arrival at slow, 0.014 ns at fast, against 0.0 ns), because the capturing
+  registers are clocked late in the top's spread. Flat hold on that link is
+  met by 0.319 ns at slow and 0.085 ns at fast.
+- The top's own clock nets below the H use TopMetal1 (301 nets), and two H
+  nets run below Metal5, because the global router gives every clock net
   that drives no register the same layer range.
-- A start that waits for a completion is taken in the completion's own
-  cycle, before the hand-over. With synchronizer skew the new search's done
-  can be lost, so software should not issue a start while a search runs.
-  The one-term fix is built and tested but not in the signed-off netlist.
-- The kit's stricter antenna deck finds 18 gates over a ratio of 220 on
-  C5's GDS (the highest 1148.0), inside the partitions near their edges
-  facing the spine and channel. The sign-off antenna check at the top did
-  not see them, since the partition LEF carries no gate areas.
+- The kit's stricter antenna deck finds gates over a ratio of 220 inside the
+  partitions, on hold delay cells of port nets near their edges facing the
+  spine and channel (18 on C5's GDS, the highest 1148.0). The sign-off
+  antenna check at the top did not see them, since the partition LEF
+  carries no gate areas.
+- Release 1.0 (c5d46cb) takes a start that waits for a completion in the
+  completion's own cycle, so with synchronizer skew the new search's done
+  can be lost. Release 1.1 holds the start off until the hand-over.
 
 Sign-off did not cover the following:
 

@@ -13,6 +13,13 @@ setup by 0.094 ns and hold by 0.023 ns, and the skew across ``clk`` reads
 0.643 ns at slow. The partition budgets miss on one link (Balance after
 routing), and the routing layers and the stricter antenna deck stay open.
 
+C6, one ``make signoff`` from a clean checkout of 8cfc154 (the hand-over fix
+in the RTL and the balance at the routed tap), ends in SIGNOFF PASS at
+caf_part and SIGNOFF OPEN at caf_top, whose only open check is the mutant
+bar (hand-over fix, below). Flat timing meets setup by 0.101 ns and hold by
+0.022 ns, and the skew across ``clk`` reads 0.567 ns at slow. The partition
+budget on ``u_part3``'s ``cout_*`` minimum still misses, by 0.025 ns.
+
 C3 was the first run since R5 to reach the top's sign-off. Setup (+0.163 ns)
 and hold (+0.079 ns) passed there, and one slew net failed (see Electrical
 limits). Flat timing across both levels still missed by 0.175 ns inside a
@@ -396,21 +403,37 @@ Trial T8 took the partition's insertion from the views' arcs (mean 1.192 ns
 in place at slow, against 1.399 ns from the log) and rebuilt the top's tree,
 route and ECO from C5's placement and partition. The balance then put 13
 tap delay stages in each branch instead of 11, and the routed taps arrive at
-2.320 ns. With the flow's extraction:
+2.320 ns. The figures are in the table below.
 
-====================================== ========= =========
-Figure                                 C5        T8
-====================================== ========= =========
-``u_part3`` ``cout_*`` minimum, slow   -0.233 ns -0.035 ns
-``u_part3`` ``cout_*`` minimum, fast   -0.101 ns pass
-Flat setup, slow func                  +0.094 ns +0.104 ns
-Flat hold, fast func                   +0.023 ns +0.076 ns
-Skew across ``clk``, slow              0.643 ns  0.496 ns
-====================================== ========= =========
+T8's taps still arrived 0.094 ns before the tree stage's estimate at slow
+(2.414 ns estimated, 2.320 ns routed), as C5's had by 0.100 ns. The H runs on
+Metal5 and TopMetal1, whose resistance lies far below the 1.0 ohm/um that the
+clock wires are estimated at. C6 takes the partitions' mean at the routed
+tap, 0.095 ns before the estimate (0.050 ns at fast). The balance again put
+13 stages in each branch, and ended with the partitions 0.010 ns after the
+core registers in the estimate (0.019 ns in the tree stage's final report).
+With sign-off's extraction for C5 and C6, and the flow's for T8:
 
-C5's figures are from sign-off's extraction, T8's from the flow's. The change
-is on the branch ``balance`` and is not in release 1.0. The tap estimate's
-shortfall is still to be taken out.
+====================================== ========= ========= =========
+Figure                                 C5        T8        C6
+====================================== ========= ========= =========
+``u_part3`` ``cout_*`` minimum, slow   -0.233 ns -0.035 ns -0.025 ns
+``u_part3`` ``cout_*`` minimum, fast   -0.101 ns pass      -0.014 ns
+Flat setup, slow func                  +0.094 ns +0.104 ns +0.101 ns
+Flat hold, fast func                   +0.023 ns +0.076 ns +0.022 ns
+Skew across ``clk``, slow              0.643 ns  0.496 ns  0.567 ns
+====================================== ========= ========= =========
+
+The means now meet, and what is left is the capturing register. The budget's
+0.0 ns minimum assumes that the top's register that takes ``cout_data`` is
+clocked no later than the partition's mean arrival, while the top's registers
+spread over 0.36 ns in the tree stage. ``u_schedule.land_data`` lies late in
+that spread. The top's hold repair sees the partition's real clock-to-output
+instead, about 0.34 ns after its mean, so flat hold on the link is met by
+0.319 ns at slow while the budget misses. A fix is hold repair at the top
+against the budget, with a hold margin on the registers that capture
+``cout_*`` equal to the partition's clock-to-output beyond its mean. After
+three runs (C5, T8, C6) the item stays open with C6's figure.
 
 Antenna
 -------
@@ -449,3 +472,37 @@ diodes up to 24 um from their gates, and the router joined them on Metal5
 diode by a 24 um Metal5 jumper). A fix needs the diode joined below Metal3,
 for example a diode in the top's channel beside each partition input pin, or
 room kept beside the hold cells. N1 is not in C6, and the item is open.
+
+Hand-over fix and the mutant bar
+--------------------------------
+
+``make handover`` failed on the RTL of release 1.0. A start that waits for a
+completion was taken in the completion's own cycle, when busy had fallen but
+the done request had not yet risen, so the pending start's request left 3
+cycles after the last candidate beat and ``irq`` rose 10 cycles after it.
+With synchronizer skew the AHB side could then clear the new search's
+started flag and lose its done. The crossing now holds a pending start off
+while ``done`` is high (plan, RTL changes after freeze), and the dwell run of
+the testbench runs the hand-over after its own search. C6 is the first full
+run with the fix, and ``make handover`` passes there.
+
+The fix moves the mutant draw at caf_top. Of its 30 mutants, 25 are caught
+(83.3%, bar 85%), and 16 of 20 control mutants. We looked for a better test
+for each survivor, and found none that an allowed port sequence can show:
+
+- 18 (``~done_acknowledge`` stuck at 1 in ``u_cross_hclk.started``) needs a
+  start taken while ``done_seen`` is still high, which the fix rules out.
+- 4 (``u_part1``'s sequencer ``run`` stuck at 1) opens the history and lane
+  clock gate while idle, where the lanes load zeros and the sums hold.
+- 11 (bit 7 of one list entry's power in the sorter's tie test) changes only
+  ties that the ascending subband and lag order of arrival never reaches.
+- 23 (the filter memory's read enable high in write cycles) changes read data
+  that no accumulation uses while pairs are at least 5 cycles apart.
+- 30 (``pair_valid`` without reset) changes only a pair taken while
+  ``rst_n`` is low, and the filter leaves reset one edge after ``rst_n``.
+
+A trial copy of the testbench that logged every output port gave, for each of
+the five, the same trace as the unmutated RTL in all twelve runs. It is not
+committed. Sign-off's proofs of the five stop at a 20 s CPU limit, and with
+``patience = 40`` (run M1) they stopped at the same limit, so none is
+replaced. The item stays open in the pending list.

@@ -592,6 +592,39 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - partition insertion from the views' arcs; 13 tap delay stages; u_part3 ``cout_*`` minimum -0.035 ns at slow (C5 -0.233 ns), flat skew 0.496 ns, flow extraction; not signed off
+   * - M1
+     - caf_top
+     - 2acccbb (branch handover), ``patience = 40`` in a scratch copy
+     - sign-off's mutant check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, as with ``patience = 4``; the proofs of the five survivors stop at a 20 s CPU limit either way (Hand-over fix and the mutant bar)
+   * - N1
+     - caf_part
+     - dbfe88b (branch antenna), from C6's partition tree
+     - GDS, then C5's top DEF streamed with it and the stricter antenna deck
+     - +0.126
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - 
+     - port diodes moved beside the gates they protect after hold repair; 14 gates over 220, the highest 694.6 (C5 18 and 1148.0); the router joined some diodes on Metal5; not a fix, not in C6 (Antenna record)
+   * - C6
+     - both
+     - 8cfc154
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.259 top
+     - 0
+     - +0.066 part, +0.053 top
+     - 0
+     - 0
+     - 519,219 part, 4,282,550 top
+     - one ``make signoff`` from a clean clone, 2 h 52 min beside other work; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30 since the hand-over fix); flat timing +0.101 ns setup, +0.022 ns hold; skew 0.567 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.025 ns), layers fail; handover passes
 
 Records
 -------
