@@ -360,7 +360,7 @@ of 8cfc154), which carries release 1.1.
   that drives no register the same layer range.
 - The kit's stricter antenna deck finds gates over a ratio of 220 inside the
   partitions, on hold delay cells of port nets near their edges facing the
-  spine and channel (18 on C5's GDS, the highest 1148.0). The sign-off
+  spine and channel (14 on C6's GDS, the highest 1035.4). The sign-off
   antenna check at the top did not see them, since the partition LEF
   carries no gate areas.
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the

@@ -469,7 +469,8 @@ The deck then reports 14 gates over 220 and a highest ratio of 694.6, against
 fast hold +0.050 ns). It is not a fix. Near the pins the legalizer left the
 diodes up to 24 um from their gates, and the router joined them on Metal5
 (``cfg_lag_stride[6]``: pin on Metal3, gate reached by Metal3 and Metal4,
-diode by a 24 um Metal5 jumper). A fix needs the diode joined below Metal3,
+diode by a 24 um Metal5 jumper). On C6's GDS (run A4, 11 minutes) the deck
+reports 14 gates, all over 220, the highest at 1035.4. A fix needs the diode joined below Metal3,
 for example a diode in the top's channel beside each partition input pin, or
 room kept beside the hold cells. N1 is not in C6, and the item is open.
 

@@ -624,7 +624,18 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 519,219 part, 4,282,550 top
-     - one ``make signoff`` from a clean clone, 2 h 52 min beside other work; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30 since the hand-over fix); flat timing +0.101 ns setup, +0.022 ns hold; skew 0.567 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.025 ns), layers fail; handover passes
+     - one ``make signoff`` from a clean clone, 2 h 52 min beside other work; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30 since the hand-over fix); flat timing +0.101 ns setup, +0.022 ns hold; skew 0.567 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.025 ns), layers fail; handover passes; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran
+   * - A4
+     - caf_top
+     - C6's GDS
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 gates over the ratio of 220, the highest 1035.4, on hold delay cells of partition port nets (Antenna record)
 
 Records
 -------

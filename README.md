@@ -99,10 +99,12 @@ Open, each in signoff/pending with its figure:
   clknet_h_trunk_0 and one more H net run below Metal5. The global router
   gives one layer range to every clock net that drives no register.
   `make layers-final` fails.
-- antenna_strict: the kit's stricter antenna deck finds gates over a ratio
-  of 220 inside the partitions, on hold delay cells of port nets near the
-  edges facing the spine and channel (C5: 18, the highest 1148.0). Not
-  fixed.
+- antenna_strict: the kit's stricter antenna deck finds 14 gates over a
+  ratio of 220 on C6's GDS (the highest 1035.4), inside the partitions, on
+  hold delay cells of port nets near the edges facing the spine and channel,
+  which the router joins to their port diode only on Metal4 or above. A
+  trial with the diodes beside their gates (N1) left 14, the highest 694.6.
+  Not fixed.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
