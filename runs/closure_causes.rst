@@ -435,6 +435,30 @@ against the budget, with a hold margin on the registers that capture
 ``cout_*`` equal to the partition's clock-to-output beyond its mean. After
 three runs (C5, T8, C6) the item stays open with C6's figure.
 
+Trial T9 (branch ``budget``) does that repair in the tree stage. The
+partition's views carry one clock-to-output arc for ``cout_*``, the late one
+(1.871 ns at slow against a mean register arrival of 1.221 ns, 0.869 against
+0.587 ns at fast), so ``u_part3``'s early cell delays are derated by 0.652
+while hold is repaired, and set back to the 5% OCV derate after. The repair
+then put in 160 hold buffers where C6's put 145. From C6's placement and
+partition, through tree, route and ECO, with the flow's extraction:
+
+====================================== ========= =========
+Figure                                 C6        T9
+====================================== ========= =========
+``u_part3`` ``cout_*`` minimum, slow   -0.025 ns +0.009 ns
+``u_part3`` ``cout_*`` minimum, fast   -0.014 ns +0.053 ns
+Flat hold on the link, slow            +0.319 ns +0.485 ns
+Flat setup, slow func                  +0.101 ns +0.042 ns
+Flat hold, fast func                   +0.022 ns +0.047 ns
+Skew across ``clk``, slow              0.567 ns  0.593 ns
+====================================== ========= =========
+
+C6's column is from sign-off's extraction. T9's worst setup path lies inside
+the filter (``coefficient`` to ``product_0``), away from the link, and moved
+with the new route. Every budget holds in T9, but by 0.009 ns at slow, and
+T9 went through no sign-off. The change is not in release 1.1.
+
 Antenna
 -------
 

@@ -625,6 +625,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,282,550 top
      - one ``make signoff`` from a clean clone, 2 h 52 min beside other work; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30 since the hand-over fix); flat timing +0.101 ns setup, +0.022 ns hold; skew 0.567 ns; budgets fail on u_part3's ``cout_*`` minimum (-0.025 ns), layers fail; handover passes; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran
+   * - T9
+     - caf_top
+     - 2bff4e0 (branch budget), from C6's placement and partition
+     - tree, route and ECO
+     - +0.042
+     - 0
+     - +0.047 (fast)
+     - 0
+     - 0
+     - 
+     - u_part3's early arcs derated during the tree stage's hold repair so that its earliest clock-to-output lands on the partition's mean; 160 hold buffers in that repair (C6 145); every budget holds, u_part3 ``cout_*`` minimum +0.009 ns slow and +0.053 ns fast (C6 -0.025 and -0.014 ns); flat skew 0.593 ns; worst setup inside the filter; flow extraction; not signed off
    * - A4
      - caf_top
      - C6's GDS
