@@ -457,7 +457,13 @@ Skew across ``clk``, slow              0.567 ns  0.593 ns
 C6's column is from sign-off's extraction. T9's worst setup path lies inside
 the filter (``coefficient`` to ``product_0``), away from the link, and moved
 with the new route. Every budget holds in T9, but by 0.009 ns at slow, and
-T9 went through no sign-off. The change is not in release 1.1.
+T9 is a trial, not a clean-checkout run. We streamed its GDS with
+``flow/gds.py`` and ran sign-off on it. caf_top came out SIGNOFF OPEN on the
+mutant bar alone, with setup +0.211 ns and hold +0.048 ns. On sign-off's
+extraction ``make budgets`` passes, with ``u_part3``'s ``cout_*`` minimum at
++0.021 ns at slow and +0.001 ns at fast. The fast margin is too thin to count
+on, so the derate should aim a little below the mean. The change is not in
+release 1.1.
 
 Antenna
 -------

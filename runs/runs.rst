@@ -635,7 +635,7 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 
-     - u_part3's early arcs derated during the tree stage's hold repair so that its earliest clock-to-output lands on the partition's mean; 160 hold buffers in that repair (C6 145); every budget holds, u_part3 ``cout_*`` minimum +0.009 ns slow and +0.053 ns fast (C6 -0.025 and -0.014 ns); flat skew 0.593 ns; worst setup inside the filter; flow extraction; not signed off
+     - u_part3's early arcs derated during the tree stage's hold repair so that its earliest clock-to-output lands on the partition's mean; 160 hold buffers in that repair (C6 145); every budget holds, u_part3 ``cout_*`` minimum +0.009 ns slow and +0.053 ns fast (C6 -0.025 and -0.014 ns); flat skew 0.593 ns; worst setup inside the filter; flow extraction. Sign-off on T9's database (GDS streamed by hand with flow/gds.py): SIGNOFF OPEN on the mutant bar alone, setup +0.211 ns, hold +0.048 ns; ``make budgets`` on sign-off's extraction passes, u_part3 ``cout_*`` minimum +0.021 ns slow, +0.001 ns fast
    * - A4
      - caf_top
      - C6's GDS

@@ -95,8 +95,10 @@ Open, each in signoff/pending with its figure:
   clocked late in the top's spread, and the top's hold repair works from the
   partition's real clock-to-output. Flat hold on the link is met by
   0.319 ns at slow. `make budgets` fails. Hold repair at the top against the
-  budget (branch `budget`, trial T9, flow extraction, no sign-off) met every
-  budget, u_part3's by 0.009 ns at slow; it is not in release 1.1.
+  budget (branch `budget`, trial T9) met every budget. On sign-off's
+  extraction u_part3's margin was 0.021 ns at slow and 0.001 ns at fast,
+  and sign-off on T9 gave SIGNOFF OPEN on the mutant bar alone. T9 is not
+  in release 1.1.
 - routing_layers: 301 of the top's own clock nets use TopMetal1, and
   clknet_h_trunk_0 and one more H net run below Metal5. The global router
   gives one layer range to every clock net that drives no register.
