@@ -860,6 +860,35 @@ set setup_margin 0.4
 repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains
 report_slack "after setup repair"
+
+# PARTITION OUTPUT BUDGET
+# u_part3's cout_* may change at the partition's mean register arrival
+# (minimum output budget 0.0 ns), but its views carry one clock-to-output arc,
+# the late one, so hold repair would take the data as late. While the top
+# repairs hold, u_part3's early arcs are derated so that the fastest of them
+# lands on that mean.
+set budget_derate 1.0
+foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
+  set view [open $::env($variable)]
+  set text [read $view]
+  close $view
+  set earliest ""
+  foreach {match values} [regexp -all -inline {pin\("cout_[^"]+"\) \{[^\}]*?related_pin : "clk";[^\}]*?cell_rise\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*values\("([-\d.]+),} $text] {
+    if {$earliest eq "" || $values < $earliest} {
+      set earliest $values
+    }
+  }
+  if {$earliest eq ""} {
+    error "no clk to cout_* arc in $::env($variable)"
+  }
+  set mean [dict get $part_insertion $corner mean]
+  set budget_derate [expr {min($budget_derate, $mean / $earliest)}]
+  puts [format "partition output budget %s: earliest clk to cout_* %.3f ns, mean arrival %.3f ns" \
+    $corner $earliest $mean]
+}
+puts [format "partition output budget: u_part3 early cell derate %.3f during hold repair" $budget_derate]
+set_timing_derate -early -cell_delay $budget_derate [get_cells u_part3]
+
 repair_timing -hold -hold_margin 0.03
 report_slack "after hold repair"
 
@@ -871,6 +900,7 @@ report_slack "legalized"
 repair_timing -setup -setup_margin $setup_margin
 remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.03
+set_timing_derate -early -cell_delay 0.95 [get_cells u_part3]
 detailed_placement
 optimize_mirroring
 global_connect
