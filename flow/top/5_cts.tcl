@@ -866,7 +866,10 @@ report_slack "after setup repair"
 # (minimum output budget 0.0 ns), but its views carry one clock-to-output arc,
 # the late one, so hold repair would take the data as late. While the top
 # repairs hold, u_part3's early arcs are derated so that the fastest of them
-# lands on that mean.
+# lands budget_margin ahead of that mean at both corners. Trial T9 derated to
+# the mean itself and left +0.001 ns at fast on sign-off's extraction, so the
+# margin covers the difference between the flow's extraction and sign-off's.
+set budget_margin 0.05
 set budget_derate 1.0
 foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
   set view [open $::env($variable)]
@@ -882,7 +885,7 @@ foreach corner {slow fast} variable {PART_LIB_SLOW PART_LIB_FAST} {
     error "no clk to cout_* arc in $::env($variable)"
   }
   set mean [dict get $part_insertion $corner mean]
-  set budget_derate [expr {min($budget_derate, $mean / $earliest)}]
+  set budget_derate [expr {min($budget_derate, ($mean - $budget_margin) / $earliest)}]
   puts [format "partition output budget %s: earliest clk to cout_* %.3f ns, mean arrival %.3f ns" \
     $corner $earliest $mean]
 }
