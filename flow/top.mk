@@ -68,7 +68,7 @@ $(TOP_DIR)/6_groute.odb: $(call stamp,$(TOP_DIR)/5_cts.odb $(TOP_FLOW)/6_route.t
 	@echo "top-groute"
 	@$(call run,$(TOP_DIR)/logs/6_groute.log,env ROUTE_STEP=global INPUT_DB=$(TOP_DIR)/5_cts.odb OUTPUT_DB=$@ \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
-	@grep -E '^(global route|after|partition edge)|GRT-0012|ANT-0002' $(TOP_DIR)/logs/6_groute.log
+	@grep -E '^(global route|after|partition (edge|input))|GRT-0012|ANT-0002' $(TOP_DIR)/logs/6_groute.log
 
 $(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl flow/extract.tcl) $(TOP_SETUP)
 	@echo "top-route"

@@ -168,6 +168,39 @@ if {$step eq "global"} {
     }
   }
   puts "partition edge diodes: $diodes"
+
+  # PARTITION INPUT DIODES
+  # A partition's port diode sits beside its pin, but its hold repair can put
+  # a delay cell's gate on the port net up to 100 um inside, which the
+  # partition's router joins to the diode only on Metal4 or above. The top's
+  # wire reaches the pin on Metal3, so while the lower metals are etched that
+  # gate carries the top's wire with no diode. A diode in the top beside each
+  # partition input pin, on the pin's row, is joined by the top's own wire
+  # below Metal4.
+  set input_diodes 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "caf_part"} continue
+    set edge [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [$iterm getBBox]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin xMax] >= [$edge xMax]} {
+        set x [$edge xMax]
+      } elseif {[$pin xMin] <= [$edge xMin]} {
+        set x [expr {[$edge xMin] - [$diode_master getWidth]}]
+      } else {
+        error "partition input [$inst getName]/[[$iterm getMTerm] getName] is not on an east or west edge"
+      }
+      set diode [odb::dbInst_create $block $diode_master "input_diode_[incr input_diodes]"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+    }
+  }
+  puts "partition input diodes: $input_diodes"
   detailed_placement
   global_connect
 
