@@ -82,8 +82,8 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover
-signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final
+.PHONY: floorplan-final layers-final handover antenna-strict
+signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final antenna-strict
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
@@ -91,6 +91,13 @@ floorplan-final:
 
 layers-final:
 	python3 flow/check_layers.py $(BUILD)/caf_top/6_final.def
+
+# The kit's antenna deck made stricter, on the top's GDS. The partitions'
+# abstracts carry no antenna values, so neither the flow nor sign-off sees the
+# nets that cross their edges. A gate over a ratio of 220 fails.
+ANTENNA_GDS ?= $(BUILD)/caf_top/6_final.gds
+antenna-strict:
+	bash flow/antenna_strict.sh $(ANTENNA_GDS) caf_top $(BUILD)/antenna
 
 # A start that waits for a completion's hand-over, in a bench run of its own.
 handover:

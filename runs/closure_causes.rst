@@ -502,7 +502,30 @@ diodes up to 24 um from their gates, and the router joined them on Metal5
 diode by a 24 um Metal5 jumper). On C6's GDS (run A4, 11 minutes) the deck
 reports 14 gates, all over 220, the highest at 1035.4. A fix needs the diode joined below Metal3,
 for example a diode in the top's channel beside each partition input pin, or
-room kept beside the hold cells. N1 is not in C6, and the item is open.
+room kept beside the hold cells. N1 is not in C6.
+
+Trial N2 (branch ``antenna2``, from C6's placement and partition) puts an
+``sg13g2_antennanp`` in the top beside each of the 468 partition input pins
+before global routing, on the pin's row. The H slots and the row halo keep
+cells 21 to 79 um from the pins (median 32 um), and the top's wire joins
+the diode on its way to the pin, below Metal4. The stricter deck on N2's GDS:
+
+========================= ======== ========
+Gates                     C6 (A4)  N2
+========================= ======== ========
+over 220                  14       0
+between 200 and 220       0        4
+highest ratio             1035.4   203.8
+========================= ======== ========
+
+The four between 200 and 220 lie in pairs at two places: in the spine at
+(1,086.9, 1,350.3) um, mostly Metal2 (199.9 of 203.8), and inside
+``u_part1`` about 90 um from its east edge at (954.9, 941.4) um, mostly
+Metal3 (194.5 of 200.5). A ratio up to 220 may stand. The partition's timing is unchanged, and the top's
+flow extraction gave setup +0.045 ns and hold +0.080 ns after the ECO
+rounds. The stricter deck is now the own check ``make antenna-strict``,
+part of ``make signoff``, which fails on a gate over 220. On C6's GDS it
+reports 14 and fails (run A5).
 
 Hand-over fix and the mutant bar
 --------------------------------

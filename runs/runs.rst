@@ -647,6 +647,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - 14 gates over the ratio of 220, the highest 1035.4, on hold delay cells of partition port nets (Antenna record)
+   * - M2
+     - caf_top
+     - 01e96ef, sign-off 1.6d
+     - sign-off's mutant check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, the same five survivors; each survivor's proof runs under ``prlimit --cpu=20`` and leaves an empty log, with ``patience = 4`` (Hand-over fix and the mutant bar)
+   * - N2
+     - caf_top
+     - 6c00b73 (branch antenna2), from C6's placement and partition
+     - tree, route, ECO, GDS and the stricter antenna deck
+     - +0.045
+     - 0
+     - +0.080 (fast)
+     - 0
+     - 0
+     - 
+     - a diode in the top beside each of the 468 partition input pins, placed 21 to 79 um from its pin (the H slots keep cells away); the stricter deck finds no gate over 220 and 4 between 200 and 220 (highest 203.8), against 14 over 220 on C6; flow extraction, 4 threads; the tree stage also carries the budget margin of 6e7840a (Antenna record)
 
 Records
 -------
