@@ -82,7 +82,7 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover
+.PHONY: floorplan-final layers-final handover survivors
 signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final
 
 floorplan-final:
@@ -95,3 +95,8 @@ layers-final:
 # A start that waits for a completion's hand-over, in a bench run of its own.
 handover:
 	bash tests/handover/run.sh
+
+# Port traces of caf_top under the mutant check's survivors, against the
+# unmutated design, in every bench run.
+survivors:
+	bash tests/survivors/run.sh

@@ -1,0 +1,221 @@
+#!/bin/bash
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+HERE=tests/survivors
+OUT=build/survivors
+SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+START=$SECONDS
+
+die() {
+  echo "SURVIVORS FAIL: $*"
+  exit 1
+}
+
+# MUTATIONS
+declare -A CHANGE=(
+  [4]="rtl/part_sequencer.sv:93: u_part1.u_history.run stuck at 1"
+  [11]="rtl/caf_pkg.sv:48: u_part3.u_sorter.list_data[227] stuck at 0 in 'a.power != b.power' (above_q[5])"
+  [18]="rtl/top_cross_hclk.sv:102: '~done_acknowledge' stuck at 1 in the logic of u_cross_hclk.started"
+  [23]="rtl/caf_sram_64x64.sv:15: u_filter.u_history.write stuck at 0 in '~write'"
+  [30]="rtl/top_capture.sv:15: u_capture.pair_valid is never reset"
+  [control]="rtl/part_merge.sv:68: u_part1.u_merge.own_ready inverted in 'own_ready <= 1'b1;'"
+)
+
+[ $# -gt 0 ] || set -- 4 11 18 23 30
+for name in "$@"; do
+  [ -n "${CHANGE[$name]:-}" ] || die "no mutation named $name"
+  [ -f $HERE/mutations/$name.diff ] || [ -f $HERE/mutations/$name.svh ] || die "no definition for mutation $name"
+done
+for tool in verilator patch python3 timeout; do
+  command -v $tool > /dev/null || die "$tool is not on PATH"
+done
+
+# SOURCES
+design() {
+  python3 -c "import json; design = json.load(open('design.json')); print($1)"
+}
+DESIGN_FILES=$(design "' '.join(design['files'])") || die "design.json gives no design files"
+BENCH_FILES=$(design "' '.join(design['bench']['files'])") || die "design.json gives no bench files"
+PERIOD_NS=$(design "design['clocks'][0]['period_ns']") || die "design.json gives no clock period"
+RUNS=$(design "'\\n'.join(design['bench']['plusargs'])") || die "design.json gives no bench runs"
+mapfile -t PLUSARGS <<< "$RUNS"
+[ -n "$DESIGN_FILES" ] && [ -n "$RUNS" ] || die "design.json names no design files or no bench runs"
+
+MACROS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+for size in 64x64 256x64 256x16 256x32; do
+  MACROS="$MACROS $SRAM/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
+done
+
+rm -rf $OUT
+mkdir -p $OUT
+
+# The kit models the clock gate with a UDP latch, which Verilator cannot build.
+cat > $OUT/clock_gate_cell.sv <<'CELL'
+module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, input logic SCE);
+  logic open_gate;
+  always_latch if (!CLK) open_gate = GATE | SCE;
+  assign GCLK = CLK & open_gate;
+endmodule
+CELL
+
+# PATCHED COPIES
+# Every build reads its own copy of the design files. A patch must apply
+# without fuzz and must change every file that it names.
+BUILDS=(reference "$@")
+for name in "${BUILDS[@]}"; do
+  mkdir -p $OUT/$name/runs
+  cp --parents $DESIGN_FILES $OUT/$name/
+  : > $OUT/$name/mutation.svh
+  if [ -f $HERE/mutations/$name.diff ]; then
+    patch -p1 -F0 --forward --batch --no-backup-if-mismatch -s -d $OUT/$name < $HERE/mutations/$name.diff \
+      > $OUT/$name/patch.log 2>&1 || { cat $OUT/$name/patch.log; die "mutation $name does not apply"; }
+    patched=$(sed -n 's|^+++ b/||p' $HERE/mutations/$name.diff)
+    [ -n "$patched" ] || die "mutation $name names no file"
+    for file in $patched; do
+      ! cmp -s $file $OUT/$name/$file || die "mutation $name leaves $file unchanged"
+    done
+  elif [ -f $HERE/mutations/$name.svh ]; then
+    [ -s $HERE/mutations/$name.svh ] || die "mutation $name is empty"
+    cp $HERE/mutations/$name.svh $OUT/$name/mutation.svh
+  fi
+done
+
+# Two jobs at a time, each on one thread.
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+    wait -n || true
+  done
+}
+trap 'kill $(jobs -rp) 2> /dev/null || true' EXIT
+
+# BUILD
+build() {
+  local dir=$OUT/$1
+  local sources=""
+  local status=0
+  for file in $DESIGN_FILES; do
+    sources="$sources $dir/$file"
+  done
+  timeout 3600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module trace_tb --Mdir $dir/obj -j 1 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb -I$dir/rtl -I$dir $MACROS $OUT/clock_gate_cell.sv $sources \
+    $BENCH_FILES $HERE/trace_tb.sv > $dir/build.log 2>&1 || status=$?
+  echo $status > $dir/build.status
+}
+
+for name in "${BUILDS[@]}"; do
+  throttle
+  build $name &
+done
+wait
+for name in "${BUILDS[@]}"; do
+  if [ "$(cat $OUT/$name/build.status)" != 0 ] || [ ! -x $OUT/$name/obj/Vtrace_tb ]; then
+    tail -20 $OUT/$name/build.log
+    die "build $name failed"
+  fi
+done
+
+# RUN
+# A run is named after its plusargs, as sign-off names it. Verilator's own
+# seed and reset values are pinned so that two builds see the same inputs.
+run_name() {
+  echo "$1" | sed -e 's/^+//' -e 's/ +/,/g'
+}
+
+run_bench() {
+  local dir=$OUT/$1
+  local run=$2
+  local status=0
+  timeout 600 $dir/obj/Vtrace_tb +verilator+seed+1 +verilator+rand+reset+0 +trace=$dir/runs/$run $3 \
+    +period_ns=$PERIOD_NS > $dir/runs/$run.log 2>&1 || status=$?
+  echo $status > $dir/runs/$run.status
+}
+
+for name in "${BUILDS[@]}"; do
+  for plusargs in "${PLUSARGS[@]}"; do
+    throttle
+    run_bench $name "$(run_name "$plusargs")" "$plusargs" &
+  done
+done
+wait
+
+# VERDICT
+run_problem() {
+  local base=$OUT/$1/runs/$2
+  local domain
+  [ "$(cat $base.status)" = 0 ] || { echo "exit status $(cat $base.status)"; return; }
+  ! grep -q -e "BENCH FAIL" -e "MUTATION FAIL" -e "%Error" $base.log || { echo "$(grep -m1 -e FAIL -e %Error $base.log)"; return; }
+  [ "$(grep -v '^- ' $base.log | tail -n 1)" = "BENCH PASS" ] || { echo "no BENCH PASS at the end"; return; }
+  for domain in clk hclk; do
+    [ -f $base.$domain ] && [ "$(wc -l < $base.$domain)" -ge 2 ] || { echo "$domain trace is empty"; return; }
+    tail -n 1 $base.$domain | grep -q -E '^[0-9]+ end$' || { echo "$domain trace has no end line"; return; }
+  done
+}
+
+# Prints the cycle and phase at which two traces first part, from the first
+# line that differs: the earlier of its two positions.
+first_difference() {
+  python3 - "$1" "$2" <<'PY'
+import sys
+
+reference, mutant = (open(path).read().splitlines() for path in sys.argv[1:3])
+phases = {"rise": 0, "fall": 1, "end": 2}
+
+
+def position(line):
+    fields = line.split()
+    return int(fields[0]), phases[fields[1]]
+
+
+for index in range(max(len(reference), len(mutant))):
+    ours = reference[index] if index < len(reference) else None
+    theirs = mutant[index] if index < len(mutant) else None
+    if ours != theirs:
+        cycle, phase = min(position(line) for line in (ours, theirs) if line is not None)
+        print(f"cycle {cycle} ({list(phases)[phase]})")
+        break
+PY
+}
+
+reference_ok=1
+for plusargs in "${PLUSARGS[@]}"; do
+  run=$(run_name "$plusargs")
+  problem=$(run_problem reference $run)
+  if [ -n "$problem" ]; then
+    echo "unmutated design, run $run: $problem"
+    reference_ok=0
+  fi
+done
+
+verdict=PASS
+for name in "$@"; do
+  result=PASS
+  detail="${#PLUSARGS[@]} runs, clk and hclk traces equal to the unmutated design's"
+  [ $reference_ok = 1 ] || { result=FAIL; detail="the unmutated design fails a run"; }
+  for plusargs in "${PLUSARGS[@]}"; do
+    [ $result = PASS ] || break
+    run=$(run_name "$plusargs")
+    findings=""
+    for domain in clk hclk; do
+      reference_trace=$OUT/reference/runs/$run.$domain
+      mutant_trace=$OUT/$name/runs/$run.$domain
+      if [ -f $reference_trace ] && [ -f $mutant_trace ] && ! cmp -s $reference_trace $mutant_trace; then
+        where=$(first_difference $reference_trace $mutant_trace) || die "cannot compare $mutant_trace"
+        findings="$findings, $domain trace differs first at ${where:-an unparsed line}"
+      fi
+    done
+    problem=$(run_problem $name $run)
+    [ -z "$problem" ] || findings="$findings, $problem"
+    if [ -n "$findings" ]; then
+      result=FAIL
+      detail="run $run: ${findings#, }"
+    fi
+  done
+  [ $result = PASS ] || verdict=FAIL
+  echo "SURVIVOR $name $result: $detail [${CHANGE[$name]}]"
+done
+
+echo "wall time $((SECONDS - START)) s"
+echo "SURVIVORS $verdict"
+[ $verdict = PASS ]
