@@ -81,9 +81,10 @@ for name in "${BUILDS[@]}"; do
   fi
 done
 
-# Two jobs at a time, each on one thread.
+# SURVIVOR_JOBS jobs at a time, each on one thread.
+JOBS=${SURVIVOR_JOBS:-2}
 throttle() {
-  while [ "$(jobs -rp | wc -l)" -ge 2 ]; do
+  while [ "$(jobs -rp | wc -l)" -ge $JOBS ]; do
     wait -n || true
   done
 }
