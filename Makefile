@@ -82,8 +82,9 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover antenna-strict
-signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final antenna-strict
+.PHONY: floorplan-final layers-final handover antenna-strict survivors
+signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final \
+	antenna-strict survivors
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
@@ -102,3 +103,9 @@ antenna-strict:
 # A start that waits for a completion's hand-over, in a bench run of its own.
 handover:
 	bash tests/handover/run.sh
+
+# Port traces of caf_top under the mutant check's survivors, against the
+# unmutated design, in every bench run.
+SURVIVOR_JOBS ?= 6
+survivors:
+	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh
