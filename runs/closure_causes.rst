@@ -555,8 +555,29 @@ for each survivor, and found none that an allowed port sequence can show:
 - 30 (``pair_valid`` without reset) changes only a pair taken while
   ``rst_n`` is low, and the filter leaves reset one edge after ``rst_n``.
 
-A trial copy of the testbench that logged every output port gave, for each of
-the five, the same trace as the unmutated RTL in all twelve runs. It is not
-committed. Sign-off's proofs of the five stop at a 20 s CPU limit, and with
-``patience = 40`` (run M1) they stopped at the same limit, so none is
-replaced. The item stays open in the pending list.
+Sign-off replaces a mutant once a proof shows that no output changes. Each
+of the five proofs runs under ``prlimit --cpu=20`` and leaves an empty log,
+with ``patience = 4``, with ``patience = 40`` (run M1) and again with
+sign-off 1.6d (run M2). Sign-off's help gives about a minute for a proof and
+says that patience multiplies every time-out, so the pending row's reason
+starts with ``tool:``. The own check ``make survivors`` stands in. It applies
+each mutation to its named instance alone, from patches and one force in a
+bench wrapper (``tests/survivors``), and compares a trace of every output
+port, per clock, against the unmutated design in all twelve bench runs.
+
+========== =========================================== ==============
+Mutant     Change                                      Traces (M3)
+========== =========================================== ==============
+4          ``u_part1`` sequencer ``run`` stuck at 1    24 of 24 equal
+11         ``u_part3`` sorter tie test, power bit 7    24 of 24 equal
+18         ``~done_acknowledge`` stuck at 1            24 of 24 equal
+23         filter memory read enable in write cycles   24 of 24 equal
+30         ``pair_valid`` without reset                24 of 24 equal
+control    ``u_part1.u_merge.own_ready`` inverted      24 of 24 differ
+========== =========================================== ==============
+
+The control mutation is one that sign-off catches, and the check fails on
+it (first difference at clk cycle 24,262 of the workload run). The check
+does not measure whether each patched signal ever took another value inside
+the design, so equal traces can partly mean that a run never reached the
+change. caf_top stays at SIGNOFF OPEN on this item.

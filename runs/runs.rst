@@ -658,6 +658,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - 25 of 30 caught, the same five survivors; each survivor's proof runs under ``prlimit --cpu=20`` and leaves an empty log, with ``patience = 4`` (Hand-over fix and the mutant bar)
+   * - M3
+     - caf_top
+     - b6f05be (branch survivors)
+     - ``make survivors``, the port-trace check of the five mutant-check survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - survivors 4, 11, 18, 23 and 30 each trace every clk and hclk output port the same as the unmutated design in all twelve bench runs (28 min, 2 jobs); the control mutation (``u_part1.u_merge.own_ready`` inverted, caught by sign-off) differs in all 24 traces and fails; a patch that does not apply, or changes nothing, fails; whether each patched signal ever took another value inside the design was not measured (Hand-over fix and the mutant bar)
    * - N2
      - caf_top
      - 6c00b73 (branch antenna2), from C6's placement and partition
