@@ -465,6 +465,27 @@ extraction ``make budgets`` passes, with ``u_part3``'s ``cout_*`` minimum at
 on, so the derate should aim a little below the mean. The change is not in
 release 1.1.
 
+C7, a clean-checkout ``make signoff`` of 6e7840a, carries the repair with a
+margin. The derate now lands the earliest clock-to-output 0.05 ns ahead of
+the partition's mean arrival at both corners, which is 0.624 (fast binds,
+with the views of C7's partition: 0.710 ns against a mean of 0.493 ns). The
+tree stage put in 329 hold buffers (C6 303). With sign-off's extraction:
+
+====================================== ========= =========
+Figure                                 C6        C7
+====================================== ========= =========
+``u_part3`` ``cout_*`` minimum, slow   -0.025 ns +0.185 ns
+``u_part3`` ``cout_*`` minimum, fast   -0.014 ns +0.074 ns
+Flat setup, slow func                  +0.101 ns +0.029 ns
+Flat hold, fast func                   +0.022 ns +0.017 ns
+Skew across ``clk``, slow              0.567 ns  0.560 ns
+Sign-off setup, caf_top                +0.259 ns +0.204 ns
+Sign-off hold, caf_top                 +0.053 ns +0.049 ns
+====================================== ========= =========
+
+Every budget holds in C7, and ``make budgets`` passes at both corners and in
+both modes. The budget item is closed.
+
 Antenna
 -------
 

@@ -680,6 +680,50 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - a diode in the top beside each of the 468 partition input pins, placed 21 to 79 um from its pin (the H slots keep cells away); the stricter deck finds no gate over 220 and 4 between 200 and 220 (highest 203.8), against 14 over 220 on C6; flow extraction, 4 threads; the tree stage also carries the budget margin of 6e7840a (Antenna record)
+   * - A5
+     - caf_top
+     - C6's GDS, ``make antenna-strict`` at 54f8235
+     - stricter antenna deck as an own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 gates over 220, the highest 1035.4, as in A4; ANTENNA FAIL, exit 1 (the check seen to fail on a bad input); 14 min on one core
+   * - M4
+     - caf_top
+     - fa21837
+     - ``make survivors``, 6 jobs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SURVIVORS PASS, each of the five survivors with equal clk and hclk traces in all twelve runs; 9 min
+   * - C7
+     - both
+     - 6e7840a
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.204 top
+     - 0
+     - +0.066 part, +0.049 top
+     - 0
+     - 0
+     - 519,219 part, 4,282,709 top
+     - one ``make signoff`` from a clean clone, 2 h 14 min beside other work; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; the top's hold repair against u_part3's output budget with a 0.05 ns margin: every budget holds (u_part3 ``cout_*`` minimum +0.185 ns slow, +0.074 ns fast); flat timing +0.029 ns setup (filter), +0.017 ns hold; skew 0.560 ns; layers fail (299 top clock nets on TopMetal1, three H nets below Metal5); without the top's diodes at the partition inputs, ``make antenna-strict`` on C7's GDS (run A6) finds 14 gates over 220, the highest 1037.9
+   * - A6
+     - caf_top
+     - C7's GDS, ``make antenna-strict`` at d8288d2
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14 gates over 220 (highest 1037.9) and 2 between 200 and 220; ANTENNA FAIL; the same places as in C6
 
 Records
 -------
