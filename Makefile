@@ -23,11 +23,12 @@ include flow/budgets.mk
 # CONTINUOUS INTEGRATION
 # Model self-test and case files, sign-off of the sources and bench at both
 # levels, the partition flow through placement with its checks, the early
-# constraint runs, the floorplan and scan check, and the four-state reset run.
+# constraint runs, the floorplan and scan check, the four-state reset run and
+# the port traces of the top's mutant-check survivors.
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-reset
-ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-reset
+ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-reset survivors
 
 ci-model:
 	python3 model/test_model.py
