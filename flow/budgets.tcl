@@ -503,8 +503,11 @@ foreach instance $partitions {
       }
     }
     $connected finish
+    # The top's antenna diodes beside the partition inputs sit on the links
+    # but take no data.
     if {$direction eq "out" && [string match cout_* $port]} {
       foreach other $outside {
+        if {[get_property [$other instance] ref_name] eq "sg13g2_antennanp"} continue
         if {[lindex [split [get_full_name $other] /] 0] ni $partitions} {
           dict set link_targets $instance top 1
         }
