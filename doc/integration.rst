@@ -339,33 +339,31 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C6 (one ``make signoff`` from a clean checkout
-of 8cfc154), which carries release 1.1.
+The figures below are from run C8 (one ``make signoff`` from a clean checkout
+of 5ee125d), which carries release 1.2.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
 - ``caf_top`` is not signed off. Every sign-off check passes but the mutant
   bar of the testbench (25 of 30 caught, bar 85%), which does not concern
-  the netlist. Setup +0.259 ns, hold +0.053 ns at sign-off, timed with the
-  partition's Liberty views. Flat timing across both levels, with
-  sign-off's extraction and the kit's own Liberty, meets setup by 0.101 ns
+  the netlist. The five survivors leave every output port's trace unchanged
+  in all bench runs. Setup +0.218 ns, hold +0.055 ns at sign-off, timed with
+  the partition's Liberty views. Flat timing across both levels, with
+  sign-off's extraction and the kit's own Liberty, meets setup by 0.024 ns
   and hold by 0.022 ns.
-- The link from ``u_part3``'s ``cout_*`` to the top's scheduler breaks the
-  partition's output budget (data may change 0.025 ns before the mean clock
-  arrival at slow, 0.014 ns at fast, against 0.0 ns), because the capturing
-  registers are clocked late in the top's spread. Flat hold on that link is
-  met by 0.319 ns at slow and 0.085 ns at fast.
-- The top's own clock nets below the H use TopMetal1 (301 nets), and two H
+- Skew across the ``clk`` domain is 0.688 ns at slow against 0.7 ns. The
+  FFT's output registers are the earliest.
+- The top's own clock nets below the H use TopMetal1 (297 nets), and three H
   nets run below Metal5, because the global router gives every clock net
   that drives no register the same layer range.
-- The kit's stricter antenna deck finds gates over a ratio of 220 inside the
-  partitions, on hold delay cells of port nets near their edges facing the
-  spine and channel (14 on C6's GDS, the highest 1035.4). The sign-off
-  antenna check at the top did not see them, since the partition LEF
-  carries no gate areas.
+- Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
+  the top beside it, on the same net. The stricter antenna deck then finds
+  no gate over a ratio of 220 in the top's GDS (four between 200 and 220).
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
-  can be lost. Release 1.1 holds the start off until the hand-over.
+  can be lost. Release 1.1 and later hold the start off until the hand-over.
+  Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
+  has 14 gates over 220 in the stricter antenna deck.
 
 Sign-off did not cover the following:
 

@@ -484,7 +484,34 @@ Sign-off hold, caf_top                 +0.053 ns +0.049 ns
 ====================================== ========= =========
 
 Every budget holds in C7, and ``make budgets`` passes at both corners and in
-both modes. The budget item is closed.
+both modes.
+
+C8 (5ee125d) adds the top's antenna diodes at the partition inputs (Antenna)
+on the same tree stage. Its ``make budgets`` failed on the link rule alone.
+The rule asks that each of ``u_part0`` to ``u_part2``'s ``cout_*`` reach only
+the next partition's ``cin_*``, and it took the diodes on those nets for top
+loads:
+
+.. code-block:: text
+
+   FAIL  link u_part0 -> u_part1 (cout reaches top, u_part1)
+   FAIL  link u_part1 -> u_part2 (cout reaches top, u_part2)
+   FAIL  link u_part2 -> u_part3 (cout reaches top, u_part3)
+
+The rule now passes over ``sg13g2_antennanp`` cells, and any other top cell
+on a link still fails it. Run D1 (ddea40e) on C8's sign-off output passes
+every item, with ``u_part3``'s ``cout_*`` minimum at +0.177 ns at slow and
++0.065 ns at fast. The budget item is closed.
+
+C8's flat skew across ``clk`` is 0.688 ns at slow, against 0.560 ns in C7
+and a limit of 0.7 ns. The tree stage is the same in both runs, and the
+difference comes after detailed routing: the FFT's output registers
+(``u_fft.y_re``, ``u_fft.y_im``) are now the earliest, at 3.161 ns against
+the top's mean of 3.495 ns. The same registers capture C8's worst flat setup
+path (``u_fft.branch_chain[15][37]`` to ``u_fft.y_im[1][208]``, +0.024 ns).
+The first ECO round after routing read hold at -0.199 ns at slow (C7
+-0.066 ns), and its repair changed 222 cells. We have not traced which leaf
+net changed, so the cause is open. The margin of 0.012 ns is thin.
 
 Antenna
 -------
@@ -546,7 +573,13 @@ Metal3 (194.5 of 200.5). A ratio up to 220 may stand. The partition's timing is 
 flow extraction gave setup +0.045 ns and hold +0.080 ns after the ECO
 rounds. The stricter deck is now the own check ``make antenna-strict``,
 part of ``make signoff``, which fails on a gate over 220. On C6's GDS it
-reports 14 and fails (run A5).
+reports 14 and fails (run A5), and on C7's, which has no such diodes, 14 with
+the highest at 1037.9 (A6).
+
+C8 is the first clean-checkout run with the diodes. Its tree, global route,
+detailed route and ECO rounds gave the same figures as N2, and the stricter
+deck on its GDS (A7) again finds no gate over 220 and four between 200 and
+220, the highest 203.8. The item is closed.
 
 Hand-over fix and the mutant bar
 --------------------------------

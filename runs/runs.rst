@@ -724,6 +724,39 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - 14 gates over 220 (highest 1037.9) and 2 between 200 and 220; ANTENNA FAIL; the same places as in C6
+   * - C8
+     - both
+     - 5ee125d
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.218 top
+     - 0
+     - +0.066 part, +0.055 top
+     - 0
+     - 0
+     - 519,219 part, 4,285,734 top
+     - one ``make signoff`` from a clean clone, 2 h 26 min beside other work; the top's diodes at the 468 partition inputs and the budget margin of C7; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; flat timing +0.024 ns setup (FFT), +0.022 ns hold; skew 0.688 ns; own checks fail on the layers (routing layers) and on the budgets' link rule, which took the new diodes on u_part0 to u_part3's links for top loads (run D1 with the corrected rule passes); handover, scan flush, reset and floorplan pass
+   * - A7
+     - caf_top
+     - C8's GDS, ``make antenna-strict`` at 54f8235
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ANTENNA PASS: no gate over 220, 4 between 200 and 220, the highest 203.8, as in N2; 13 min
+   * - D1
+     - both
+     - C8's sign-off output, ``make budgets`` at ddea40e
+     - partition budgets in flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every budget holds at both corners and in both modes; u_part3 ``cout_*`` minimum +0.177 ns slow, +0.065 ns fast; the link rule passes over the top's antenna diodes
 
 Records
 -------
