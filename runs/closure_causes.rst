@@ -509,9 +509,24 @@ difference comes after detailed routing: the FFT's output registers
 (``u_fft.y_re``, ``u_fft.y_im``) are now the earliest, at 3.161 ns against
 the top's mean of 3.495 ns. The same registers capture C8's worst flat setup
 path (``u_fft.branch_chain[15][37]`` to ``u_fft.y_im[1][208]``, +0.024 ns).
-The first ECO round after routing read hold at -0.199 ns at slow (C7
--0.066 ns), and its repair changed 222 cells. We have not traced which leaf
-net changed, so the cause is open. The margin of 0.012 ns is thin.
+The capture clock path of ``u_fft.y_im[1][24]`` (flow extraction, slow)
+shows where the two runs part:
+
+====================================== ================= =================
+Stage                                  C7                C8
+====================================== ================= =================
+``clkbuf_1_0_0_clknet_core``, load     0.142 pF, 0.158   0.126 pF, 0.147
+``u_fft.u_first_gate`` GCLK, load      0.077 pF, 0.495   0.059 pF, 0.428
+``clkbuf_0_u_fft.first_clk``           0.295             0.266
+Clock at the register                  3.098             2.980
+====================================== ================= =================
+
+Delays in ns. The FFT's clock gate is an ``sg13g2_slgcp_1``, which drives
+the root buffer of its own tree over a long wire with 0.38 to 0.49 ns of
+slew, so its delay moves with each route. The rest of the path is within a
+few ps in both runs. A buffer beside the gate's output in the tree stage
+would take the wire off the weak cell. It is not in C8, whose margin of
+0.012 ns on the skew is thin.
 
 Antenna
 -------

@@ -113,8 +113,10 @@ Open, each in signoff/pending with its figure:
 
 Weak margins: C8's flat setup (+0.024 ns, in the FFT) and its skew across
 clk (0.688 ns against 0.7 ns) are thin. Both come from the FFT's output
-registers, which are clocked 0.13 ns earlier after detailed routing than in
-C7; the cause is not traced yet.
+registers, which are clocked 0.12 ns earlier than in C7. The FFT's clock gate
+(`sg13g2_slgcp_1`) drives its tree's root buffer over a long wire, so its
+delay follows the route (0.428 ns in C8, 0.495 ns in C7). A buffer beside
+the gate is the fix. It is not in release 1.2.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
