@@ -734,7 +734,7 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 519,219 part, 4,285,734 top
-     - one ``make signoff`` from a clean clone, 2 h 26 min beside other work; the top's diodes at the 468 partition inputs and the budget margin of C7; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; flat timing +0.024 ns setup (FFT), +0.022 ns hold; skew 0.688 ns; own checks fail on the layers (routing layers) and on the budgets' link rule, which took the new diodes on u_part0 to u_part3's links for top loads (run D1 with the corrected rule passes); handover, scan flush, reset and floorplan pass
+     - one ``make signoff`` from a clean clone, 2 h 26 min beside other work; the top's diodes at the 468 partition inputs and the budget margin of C7; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; flat timing +0.024 ns setup (FFT), +0.022 ns hold; skew 0.688 ns; own checks fail on the layers (routing layers) and on the budgets' link rule, which took the new diodes on u_part0 to u_part3's links for top loads (run D1 with the corrected rule passes); handover, scan flush, reset and floorplan pass; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran
    * - A7
      - caf_top
      - C8's GDS, ``make antenna-strict`` at 54f8235
