@@ -679,7 +679,7 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 
-     - a diode in the top beside each of the 468 partition input pins, placed 21 to 79 um from its pin (the H slots keep cells away); the stricter deck finds no gate over 220 and 4 between 200 and 220 (highest 203.8), against 14 over 220 on C6; flow extraction, 4 threads; the tree stage also carries the budget margin of 6e7840a (Antenna record)
+     - a diode in the top beside each of the 468 partition input pins, placed 21 to 79 um from its pin (the H slots keep cells away); the stricter deck finds no gate over 220 and 4 between 200 and 220 (highest 203.8), against 14 over 220 on C6; flow extraction, 4 threads; the tree stage also carries the budget margin of 6e7840a; named trial X in the message of merge 5ee125d (Antenna record)
    * - A5
      - caf_top
      - C6's GDS, ``make antenna-strict`` at 54f8235

@@ -23,11 +23,13 @@ proofs stops at a fixed CPU limit that the configuration's patience does not
 lift. The pending row is therefore marked as a limit of the tool, and the own
 check `make survivors` stands in for the proofs. It shows every output port
 tracing the same as in the unmutated design, in all twelve bench runs.
-Among the own checks only the routing layers fail. The stricter antenna deck
-(`make antenna-strict`) and the survivor traces were added after 5ee125d, so
-they ran on C8's GDS and RTL from later commits (runs A7 and M4). The budget
-check's link rule was corrected after C8, and it passes on C8's output
-(run D1). The commit is tagged `release-1.2`. Later commits change only the
+Two own checks failed in C8, so `make signoff` itself ended with "own
+checks" failed: the routing layers, which stay open, and the budget check's
+link rule, which took the new antenna diodes for loads of the partition
+links. The rule was corrected after C8, and every budget passes on C8's
+output (run D1). The stricter antenna deck (`make antenna-strict`) and the
+survivor traces were added after 5ee125d, so they ran on C8's GDS and RTL
+from later commits (runs A7 and M4). The commit is tagged `release-1.2`. Later commits change only the
 records, the documents, the own checks, CI and the pending list.
 
 Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed one partition budget
