@@ -528,6 +528,23 @@ few ps in both runs. A buffer beside the gate's output in the tree stage
 would take the wire off the weak cell. It is not in C8, whose margin of
 0.012 ns on the skew is thin.
 
+Trial Q1 (branch ``gatebuf``, from C8's placement and partition) puts an
+``sg13g2_buf_8`` beside each clock gate whose tree root lies over 100 um
+away: the FFT's two gates and the candidate list's, at 367 to 468 um. Read
+with the level report on the flow's extraction at slow:
+
+====================================== ========= =========
+Figure                                 C8        Q1
+====================================== ========= =========
+Top registers, earliest                3.166 ns  3.312 ns
+Top registers, latest                  3.853 ns  3.810 ns
+Spread of the top's registers          0.687 ns  0.498 ns
+Setup after the ECO rounds             +0.045 ns +0.031 ns
+Hold after the ECO rounds, fast        +0.080 ns +0.075 ns
+====================================== ========= =========
+
+Q1 is a trial at 4 threads, not signed off, and not in release 1.2.
+
 Antenna
 -------
 

@@ -757,6 +757,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - every budget holds at both corners and in both modes; u_part3 ``cout_*`` minimum +0.177 ns slow, +0.065 ns fast; the link rule passes over the top's antenna diodes
+   * - Q1
+     - caf_top
+     - 1bf1430 (branch gatebuf), from C8's placement and partition
+     - tree, route, ECO and GDS
+     - +0.031
+     - 0
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 
+     - a ``sg13g2_buf_8`` beside each of the three clock gates whose tree root lies 367 to 468 um away; the top's registers arrive from 3.312 to 3.810 ns at slow, spread 0.498 ns (C8 3.166 to 3.853 ns, 0.687 ns, same reading); 460 hold buffers (C8 435); flow extraction, 4 threads; not signed off, not in release 1.2
 
 Records
 -------

@@ -118,7 +118,8 @@ clk (0.688 ns against 0.7 ns) are thin. Both come from the FFT's output
 registers, which are clocked 0.12 ns earlier than in C7. The FFT's clock gate
 (`sg13g2_slgcp_1`) drives its tree's root buffer over a long wire, so its
 delay follows the route (0.428 ns in C8, 0.495 ns in C7). A buffer beside
-the gate is the fix. It is not in release 1.2.
+each such gate (branch `gatebuf`, trial Q1) took the top's spread from
+0.687 ns to 0.498 ns on the flow's extraction. It is not in release 1.2.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
