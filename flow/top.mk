@@ -110,5 +110,5 @@ $(TOP_DIR)/5_cts.odb: $(call stamp,$(TOP_DIR)/4_place.odb $(TOP_FLOW)/5_cts.tcl 
 	@echo "top-cts"
 	@$(call run,$(TOP_DIR)/logs/5_cts.log,env INPUT_DB=$(TOP_DIR)/4_place.odb OUTPUT_DB=$@ PART_CLOCK_LOG=$(PART_CLOCK_LOG) \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/5_cts.tcl)
-	@grep -E '^(PASS|FAIL|partition|padding|balance|tree|final|after|legalized|hold buffers|tree and)' $(TOP_DIR)/logs/5_cts.log
+	@grep -E '^(PASS|FAIL|partition|padding|balance|tree|final|after|legalized|hold buffers|tree and|clock gate)' $(TOP_DIR)/logs/5_cts.log
 	@mkdir -p runs && cp $(TOP_DIR)/5_cts.png runs/caf_top_5_cts.png

@@ -486,6 +486,39 @@ proc legalize {} {
   puts [format "legalizing moved %d clock buffers more than 20 um, the furthest %.1f um" $far $furthest]
 }
 
+# CLOCK GATE OUTPUTS
+# The builder puts a gated tree's root buffer among its registers, up to
+# 470 um from the sg13g2_slgcp_1 that drives it, so the gate's delay follows
+# the route (0.495 ns on the FFT's gate in C7, 0.428 ns in C8). A buffer
+# beside each such gate drives the long wire instead.
+set gate_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gclk [$inst findITerm GCLK]
+  set net [$gclk getNet]
+  lassign [$gclk getAvgXY] ok gate_x gate_y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set farthest [expr {max($farthest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {[um $farthest] < 100} continue
+  set buffer [odb::dbInst_create $block $gate_buffer_master clkbuf_gate_[incr gate_buffers]]
+  set gated_net [add_net [$net getName]_gated]
+  $gclk disconnect
+  $gclk connect $gated_net
+  drive $buffer $gated_net $net
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock gate %s: buffer beside it, farthest load %.1f um" [$inst getName] [um $farthest]]
+}
+global_connect
+legalize
+estimate_parasitics -placement
+
 # LEAF PADDING
 # The tree builder puts some buffers over the partitions' edges and into the
 # channels between them, so the tree is legalized before it is measured.
