@@ -6,20 +6,27 @@ set step $::env(ROUTE_STEP)
 
 read_db $::env(INPUT_DB)
 read_libraries
-# The constraints measure the port budgets from the built tree.
-set ::clock_tree_built 1
-read_sdc constraints/caf_top_func.sdc
-unset_case_analysis [get_ports scan_en]
-set_max_delay 40.0 -from [get_ports scan_en]
+proc read_constraints {} {
+  # The constraints measure the port budgets from the built tree.
+  set ::clock_tree_built 1
+  read_sdc constraints/caf_top_func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay 40.0 -from [get_ports scan_en]
+}
+# The global step reads them after its first route (CLOCK LAYERS below).
+if {$step ne "global"} {
+  read_constraints
+}
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $dont_use
 set_parasitics
 
 # LAYERS
-# Signals stay on Metal1 to Metal5. The router gives one layer range to every
-# clock net that drives no register, which puts the H on Metal5 and TopMetal1
-# and with it the inner nets of the top's own trees. Metal2 and Metal3 keep
+# Signals stay on Metal1 to Metal5, and the H on Metal5 and TopMetal1. The
+# router gives the clock range to every net typed as a clock that drives no
+# register; which nets those are is settled in the global step (CLOCK
+# LAYERS). Metal2 and Metal3 keep
 # 70% of their tracks: at 35% and 50% the filter's nets in the north strip
 # took detours of up to 4 ns.
 set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
@@ -64,10 +71,17 @@ proc repair_antennas_held {} {
 # The detailed router takes its layer range from the signal layers, so the
 # range reaches TopMetal1 while it runs. The global route's guides keep the
 # signals on Metal1 to Metal5.
+# After it, the global router routes again only the nets that antenna or
+# timing repair changed. At its first use in the session it types every net
+# of the timer's clock network as a clock, and a changed inner net of the
+# top's own tree then takes the clock range: in L1 a diode's new route put
+# one on TopMetal1. So from then on the clock range is the signal range. An
+# H net that antenna repair changed would also stay below TopMetal1, which
+# the layer check (make layers-final) reports.
 proc route_detail {} {
   set_routing_layers -signal Metal1-TopMetal1 -clock Metal5-TopMetal1
   detailed_route -output_drc $::output_dir/6_route_drc.rpt -verbose 1
-  set_routing_layers -signal Metal1-Metal5 -clock Metal5-TopMetal1
+  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 }
 
 proc cell_state {} {
@@ -204,10 +218,53 @@ if {$step eq "global"} {
   detailed_placement
   global_connect
 
+  # CLOCK LAYERS
+  # The router types every net of the timer's clock network as a clock and
+  # gives each such net that drives no register the clock range. Typing the
+  # top's own inner tree nets as signals alone did not hold (R5): the router
+  # typed them back from the timer's clock network, and 1,283 of 2,736 kept
+  # TopMetal1 guides. So the first route runs before the constraints are
+  # read, when the timer knows no clock. The H nets are typed as clocks and
+  # every other clock net as a signal for the whole global step, and typed
+  # back at its end (with the constraints read, a net that repair routes
+  # again would otherwise take the clock range).
+  # H nets whose pins lie within 50 um of each other join stacked buffers (the
+  # delay chains at the taps); as clocks they took the two TopMetal1 tracks of
+  # the trunk's column, and the trunk's first stage went down to Metal4 (L1),
+  # so they are routed as signals too.
+  set retyped {}
+  set h_nets 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name eq "clk" || [string match clknet_h_* $name]} {
+      set xs {}
+      set ys {}
+      foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] \
+                     [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$span < 50 * $dbu} {
+        $net setSigType SIGNAL
+        lappend retyped $net
+        continue
+      }
+      $net setSigType CLOCK
+      incr h_nets
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+      lappend retyped $net
+    }
+  }
+  puts "clock layers: $h_nets H nets routed as clocks, [llength $retyped] other clock nets as signals"
+
   # GLOBAL ROUTE
   set congestion $output_dir/6_groute_congestion.rpt
   file delete $congestion
   global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+  read_constraints
   estimate_parasitics -global_routing
   report_slack "global route"
 
@@ -246,6 +303,11 @@ if {$step eq "global"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   save_image -resolution 1.0 $output_dir/6_groute_congestion.png
+  # The retyped nets stayed signals while repair and antenna repair routed
+  # again, and are typed back as clocks for the database.
+  foreach net $retyped {
+    $net setSigType CLOCK
+  }
   # A route that overflows is kept under another name, so detailed routing
   # never starts from it.
   if {[file exists $congestion] && [file size $congestion] > 0} {
