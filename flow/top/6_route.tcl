@@ -352,7 +352,10 @@ if {$step eq "detail"} {
     report_slack "eco $round routed"
     set setup_wns [slack_ns slow worst max]
     set hold_wns [expr {min([slack_ns slow worst min], [slack_ns fast worst min])}]
-    if {![llength $drivers] && $setup_wns >= 0.0 && $hold_wns >= 0.0} {
+    # Setup counts as clean from +0.05 ns. C9's last round read +0.031 ns here,
+    # and sign-off's extraction -0.002 ns on s_axis_tvalid to pair_tuser,
+    # where an sg13g2_inv_1 drives 178 fF.
+    if {![llength $drivers] && $setup_wns >= 0.05 && $hold_wns >= 0.0} {
       puts "eco $round: clean, no repair"
       break
     }
