@@ -12,6 +12,13 @@ proc read_constraints {} {
   read_sdc constraints/caf_top_func.sdc
   unset_case_analysis [get_ports scan_en]
   set_max_delay 40.0 -from [get_ports scan_en]
+  # Route-stage margin on the sample inputs. Flat timing counts them from the
+  # mean arrival over the registers of both levels, whose reference register
+  # launched 0.167 ns later than the top's own in L1 (3.755 against 3.588 ns
+  # at slow); there s_axis_tvalid to pair_data[40] read +0.129 ns at the top
+  # and -0.037 ns flat. The route stage therefore times s_axis_* 0.2 ns
+  # tighter than the hand-off constraints (3.6 against 3.4 ns).
+  set_input_delay {*}[at_mean_arrival clk] -max 3.6 [get_ports s_axis_*]
 }
 # The global step reads them after its first route (CLOCK LAYERS below).
 if {$step ne "global"} {
