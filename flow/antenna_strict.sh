@@ -8,6 +8,10 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 fail() { echo "ANTENNA FAIL: $1"; exit 1; }
 [ -s "$gds" ] || fail "no GDS at $gds"
+# The deck takes a relative report path from the layout's folder (C9 wrote
+# nothing under build/antenna), so both paths are made absolute.
+gds=$(realpath "$gds")
+out=$(realpath -m "$out")
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck in $decks"
 mkdir -p "$out"
 rm -f "$out/antenna.lyrdb"
