@@ -122,6 +122,12 @@ Ports                   Dir Centre x (um)             Clock In min/max   Out min
 The only pin on the south edge is ``clk``, on Metal4 (0.2 x 0.8 um) centred
 at x 1,060.80 um.
 
+The budgets above are those of the hand-off SDC. The top's route stage times
+``s_axis_*`` against 3.6 ns instead of 3.4 ns, so that their budget also
+holds when counted from the register nearest the mean arrival over both
+levels, as flat timing does; that register launched 0.167 ns later than the
+top's own in trial L1.
+
 The resets and scan ports get 40% of their clock's period outside. In shift
 mode that is 16.0 ns of the 40 ns period, and every other delay stays as in
 the tables. ``scan_en`` and ``test_mode`` are constant in each mode, so their

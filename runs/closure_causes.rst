@@ -253,7 +253,7 @@ The global router takes a net's layer range from the timing graph's clock
 network and not from the net's type. With the inner clock nets typed as
 signals before global routing on R5's tree database, 1,283 of 2,736 of them
 still got TopMetal1 guides. We found no per-net layer range in the router,
-so the item stays open.
+and the item stayed open until the change in Only the H on the clock layers.
 
 Clock nets in global route
 --------------------------
@@ -292,9 +292,109 @@ setup to -4.438 ns, and hold improved to -0.176 ns. The top's own tree has
 about 400 mm of inner nets, more than Metal5 and TopMetal1 hold beside the
 H and the grid, so it belongs on the signal layers, as the plan says, and
 the H alone on the clock layers. The router cannot give the two different
-ranges, so the flow keeps its settings and the routing layer item stays
-open. The long sixth-level nets come from the clusters that straddle the
+ranges, so the flow kept its settings and the routing layer item stayed
+open until the change in Only the H on the clock layers. The long sixth-level nets come from the clusters that straddle the
 strip and the spine (The top's clock tree).
+
+Only the H on the clock layers
+------------------------------
+
+The global router types every net of the timer's clock network as a clock
+when it first builds its net list in a session, and it gives the clock range
+to a net typed as a clock that drives no register clock pin. It reads the
+net's type when it routes the net. So the top's first global route now runs
+before the constraints are read, when the timer knows no clock. For the
+whole global step the H nets are typed as clocks, and every other clock net
+as a signal; the step types them back before it writes its database. After
+the first detailed route, the router's clock range is the signal range, for
+the nets that antenna and timing repair route again.
+
+Trial L1 ran the global step from Q1's tree database (4 threads), and then
+the detailed route, the ECO rounds and the final stage. Two changes came
+from reading its guides on the way:
+
+- Typing back right after the first route left 26 leaf and split nets of the
+  top's tree with TopMetal1 guides: repair routed them again once the
+  constraints were read. The types now stay until the end of the step.
+- Typed as clocks, the H's delay-chain nets at the taps (stacked buffers,
+  pins within 50 um) took the two TopMetal1 tracks of the trunk's column
+  beside u_part0, and ``clknet_h_trunk_0`` went down to Metal4 for 230 um,
+  as in C8. H nets whose pins lie within 50 um of each other are now routed
+  as signals too.
+
+================================================ ========== ==========
+Global step (guides, and the router's report)    Q1         L1
+================================================ ========== ==========
+Nets other than the H with TopMetal1 guides      1,594      0
+``clk`` and ``clknet_h_trunk_0`` on Metal4       574, 230 um none
+TopMetal1 demand                                 4.56%      0.20%
+Metal2 demand                                    35.20%     38.79%
+Overflow                                         0          0
+================================================ ========== ==========
+
+Once routed, L1 still had one net other than the H on TopMetal1
+(``clknet_1_0_0_clknet_core``, 445 um): the first antenna repair after
+detailed routing gave it a diode, and the router, first used in that session
+by the repair, typed it back as a clock and routed it on the clock range.
+That is why the clock range follows the signal range after the first
+detailed route. All 18 H nets over 50 um had at least 90% of their wire on
+Metal5 and TopMetal1.
+
+L1's timing, with the flow's extraction, against Q1 from the same tree
+database: setup +0.046 ns (Q1 +0.031 ns), hold +0.235 ns at slow and
++0.073 ns at fast (Q1 +0.172 and +0.075 ns), top registers from 3.318 to
+3.772 ns at slow, spread 0.453 ns (Q1 0.498 ns), tap spread 0.010 ns, and
+496 hold buffers (1.31% of the top's cell area).
+
+L1's detailed-route stage wrote its database and picture and then ended with
+a segmentation fault in ``GlobalRouter::endIncremental``. A session that
+only started and ended an incremental route on that database and saved a
+picture ended cleanly, and C10's same stage (8 threads) ended cleanly. The
+cause was not found.
+
+C10, one ``make signoff`` from a clean clone of 857a787 (the change above,
+after the clock-gate buffers of Q1 at cc6afda), passes ``make layers-final``:
+the 37,993 nets other than the H run on Metal1 to Metal5 only, and all 18 H
+nets over 50 um have at least 90% of their wire on Metal5 and TopMetal1.
+
+Sample inputs after the clock-gate buffers
+------------------------------------------
+
+C9, one ``make signoff`` from a clean clone of cc6afda (the clock-gate
+buffers of Q1), ends with caf_top in SIGNOFF FAIL: setup misses by
+0.002 ns at slow on one endpoint, ``s_axis_tvalid`` to ``pair_tuser``, and
+the mutant bar stays open. caf_part passes. The path, from sign-off's
+report:
+
+================================ ======== ===========
+Cell                             Delay    Load
+================================ ======== ===========
+input external delay             3.400 ns
+``hold17848`` dlygate4sd3_1      0.609 ns 6.6 fF
+``input14369`` buf_4             0.387 ns 241.4 fF
+``_36954_`` buf_4                0.462 ns 134.3 fF
+``_36955_`` buf_1                0.322 ns 21.1 fF
+``_36956_`` nand2_1              0.247 ns 19.5 fF
+``_36957_`` inv_1                0.973 ns 178.3 fF
+setup time at ``pair_tuser``     0.579 ns (1.12 ns slew)
+================================ ======== ===========
+
+The hold delay cell serves every load of the port. The flow's last ECO
+round read +0.031 ns for the whole top with its own extraction and stopped,
+since it counted setup as clean from 0.0 ns. C9's flat timing missed by
+0.096 ns on the same path. Flat timing counts the sample inputs from the
+register nearest the mean arrival over both levels; in L1 that register
+launched 0.167 ns later than the top's own (3.755 against 3.588 ns at
+slow), and ``s_axis_tvalid`` to ``pair_data[40]`` read +0.129 ns at the top
+and -0.037 ns flat. C8 had the same delay cell; Q1's buffers moved the top's
+registers, and with them this path.
+
+Two changes in the route stage, neither in the hand-off constraints:
+
+- The ECO rounds count setup as clean from +0.05 ns, and repair to 0.1 ns as
+  before.
+- The route stage times ``s_axis_*`` against 3.6 ns instead of 3.4 ns, which
+  covers the 0.167 ns of flat timing's later reference.
 
 Flat timing against sign-off
 ----------------------------

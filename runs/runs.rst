@@ -768,6 +768,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - a ``sg13g2_buf_8`` beside each of the three clock gates whose tree root lies 367 to 468 um away; the top's registers arrive from 3.312 to 3.810 ns at slow, spread 0.498 ns (C8 3.166 to 3.853 ns, 0.687 ns, same reading); 460 hold buffers (C8 435); flow extraction, 4 threads; not signed off, not in release 1.2
+   * - C9
+     - both
+     - cc6afda
+     - GDS, sign-off, own checks
+     - +0.329 part, -0.002 top
+     - 0 part, -0.002 top
+     - +0.066 part, +0.049 top
+     - 0
+     - 0
+     - 519,219 part, 4,294,670 top
+     - one ``make signoff`` from a clean clone with the clock-gate buffers of Q1, 2 h 23 min; caf_part SIGNOFF PASS; caf_top SIGNOFF FAIL: setup -0.002 ns at slow on ``s_axis_tvalid`` to ``pair_tuser`` (the flow read +0.031 ns), mutant bar open; top power 101.5 mW, IR 0.381%; own checks: flat setup -0.096 ns on the same path, hold +0.018 ns, skew 0.526 ns slow, budgets, scan flush, reset, handover, floorplan and survivors pass; layers fail (290 nets, 2 H nets); ``make antenna-strict`` wrote no report, since the deck took the relative report path from the layout's folder (fixed at 7f17fe0)
+   * - L1
+     - caf_top
+     - the global-route change of 857a787 (branch layers), stage by stage from Q1's tree database
+     - global route, route, ECO, final
+     - +0.046
+     - 0
+     - +0.073 (fast)
+     - 0
+     - 0
+     - 
+     - first global route before the constraints are read, the H alone typed as clocks; non-H nets with TopMetal1 guides 1,594 to 0, TopMetal1 demand 4.56% to 0.20%, trunk back on TopMetal1; routed: 1 non-H net on TopMetal1 (a diode's reroute, hence the signal range after detailed routing), all 18 H nets pass; top register spread 0.453 ns, tap spread 0.010 ns; flat setup -0.037 ns on ``s_axis_tvalid`` (Q1 read -0.077 ns the same way); flow extraction, 4 threads; the detailed-route stage ended with a segmentation fault in the router's ``endIncremental`` after writing its outputs
 
 Records
 -------
