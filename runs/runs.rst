@@ -790,6 +790,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 
      - first global route before the constraints are read, the H alone typed as clocks; non-H nets with TopMetal1 guides 1,594 to 0, TopMetal1 demand 4.56% to 0.20%, trunk back on TopMetal1; routed: 1 non-H net on TopMetal1 (a diode's reroute, hence the signal range after detailed routing), all 18 H nets pass; top register spread 0.453 ns, tap spread 0.010 ns; flat setup -0.037 ns on ``s_axis_tvalid`` (Q1 read -0.077 ns the same way); flow extraction, 4 threads; the detailed-route stage ended with a segmentation fault in the router's ``endIncremental`` after writing its outputs
+   * - C10
+     - both
+     - 857a787 (branch layers)
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.001 top
+     - 0
+     - +0.066 part, +0.065 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,124 top
+     - one ``make signoff`` from a clean clone, 2 h 17 min beside other runs; only the H typed as clocks in the top's global step; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar alone (setup +0.001 ns, 101.7 mW, IR 0.359%); own checks: ``make layers-final`` passes both rules (37,993 nets on Metal1 to Metal5, 18 H nets), budgets, scan flush, reset, handover, floorplan and survivors pass; flat setup -0.107 ns on ``s_axis_tvalid`` to ``pair_data[44]``, hold +0.036 ns, skew 0.505 ns slow; ``make antenna-strict`` wrote no report (path fault of C9)
+   * - A8
+     - caf_top
+     - C10's GDS, ``make antenna-strict`` at 7f17fe0
+     - stricter antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ANTENNA PASS: no gate over 200; run once with absolute and once with relative paths, both pass
 
 Records
 -------
