@@ -42,7 +42,8 @@ stay horizontal, the kit's preferred direction for that layer. A rotation by
 90 degrees would turn them, and every pin layer, against the kit's preferred
 directions.
 
-Signals and clocks are routed on Metal1 to TopMetal1. TopMetal2 carries only
+The top's signals and its own clock nets are routed on Metal1 to Metal5,
+and the H on Metal5 and TopMetal1 (from release 1.3). TopMetal2 carries only
 the supply straps.
 
 Pins
@@ -345,31 +346,33 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C8 (one ``make signoff`` from a clean checkout
-of 5ee125d), which carries release 1.2.
+The figures below are from run C12 (one ``make signoff`` from a clean
+checkout of 76f291c), which carries release 1.3.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
 - ``caf_top`` is not signed off. Every sign-off check passes but the mutant
   bar of the testbench (25 of 30 caught, bar 85%), which does not concern
   the netlist. The five survivors leave every output port's trace unchanged
-  in all bench runs. Setup +0.218 ns, hold +0.055 ns at sign-off, timed with
+  in all bench runs. Setup +0.264 ns, hold +0.058 ns at sign-off, timed with
   the partition's Liberty views. Flat timing across both levels, with
-  sign-off's extraction and the kit's own Liberty, meets setup by 0.024 ns
-  and hold by 0.022 ns.
-- Skew across the ``clk`` domain is 0.688 ns at slow against 0.7 ns. The
-  FFT's output registers are the earliest.
-- The top's own clock nets below the H use TopMetal1 (297 nets), and three H
-  nets run below Metal5, because the global router gives every clock net
-  that drives no register the same layer range.
+  sign-off's extraction and the kit's own Liberty, meets setup by 0.085 ns
+  and hold by 0.030 ns.
+- Skew across the ``clk`` domain is 0.504 ns at slow against 0.7 ns.
+- The H runs on Metal5 and TopMetal1, and the top's own clock nets below it
+  on Metal1 to Metal5 with its signals (``make layers-final`` passes). Up to
+  release 1.2 the top's own clock nets also used TopMetal1 (297 nets in C8).
+- The top's route stage times ``s_axis_*`` against 3.6 ns, 0.2 ns tighter
+  than the budget in the table of pins (Pins).
 - Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
   the top beside it, on the same net. The stricter antenna deck then finds
-  no gate over a ratio of 220 in the top's GDS (four between 200 and 220).
+  no gate over a ratio of 200 in C12's GDS (run A9).
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
   can be lost. Release 1.1 and later hold the start off until the hand-over.
   Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
-  has 14 gates over 220 in the stricter antenna deck.
+  has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
+  has the top's own clock nets on TopMetal1.
 
 Sign-off did not cover the following:
 

@@ -20,6 +20,13 @@ bar (hand-over fix, below). Flat timing meets setup by 0.101 ns and hold by
 0.022 ns, and the skew across ``clk`` reads 0.567 ns at slow. The partition
 budget on ``u_part3``'s ``cout_*`` minimum still misses, by 0.025 ns.
 
+C12, one ``make signoff`` from a clean checkout of 76f291c (the clock-gate
+buffers, only the H on the clock layers, and the route stage's setup
+margins, all below), ends in SIGNOFF PASS at caf_part and SIGNOFF OPEN at
+caf_top on the mutant bar alone. Flat timing meets setup by 0.085 ns and
+hold by 0.030 ns, the skew across ``clk`` reads 0.504 ns at slow, and the
+routing layer check passes.
+
 C3 was the first run since R5 to reach the top's sign-off. Setup (+0.163 ns)
 and hold (+0.079 ns) passed there, and one slew net failed (see Electrical
 limits). Flat timing across both levels still missed by 0.175 ns inside a
@@ -395,6 +402,15 @@ Two changes in the route stage, neither in the hand-off constraints:
   before.
 - The route stage times ``s_axis_*`` against 3.6 ns instead of 3.4 ns, which
   covers the 0.167 ns of flat timing's later reference.
+
+C10 (without these two changes) ended at +0.001 ns at the top's sign-off and
+-0.107 ns in flat timing, again on ``s_axis_tvalid``. C12, one
+``make signoff`` from a clean clone of 76f291c (both changes), took four ECO
+rounds (-0.401, -0.101 and +0.034 ns, then clean at +0.100 ns in the
+route stage's tighter view) and ends at +0.264 ns at the top's sign-off and +0.085 ns in
+flat timing, where the worst path is now inside the filter
+(``u_filter.operand[19]`` to ``u_filter.product_1[1][18]`` in the flow's
+extraction).
 
 Flat timing against sign-off
 ----------------------------
