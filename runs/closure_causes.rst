@@ -659,7 +659,10 @@ Setup after the ECO rounds             +0.045 ns +0.031 ns
 Hold after the ECO rounds, fast        +0.080 ns +0.075 ns
 ====================================== ========= =========
 
-Q1 is a trial at 4 threads, not signed off, and not in release 1.2.
+Q1 is a trial at 4 threads, not signed off, and not in release 1.2. The
+buffers were merged at cc6afda and are in C9, C10 and C12 (release 1.3):
+the skew across ``clk`` read 0.526 ns in C9 and 0.504 ns in C12, with
+sign-off's extraction.
 
 Antenna
 -------

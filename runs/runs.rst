@@ -822,7 +822,7 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 0
      - 519,219 part, 4,295,545 top
-     - one ``make signoff`` from a clean clone beside other runs; C10 with the route stage's two setup margins (ECO clean from +0.05 ns, ``s_axis_*`` at 3.6 ns); four ECO rounds; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.085 ns (filter), hold +0.030 ns; skew 0.504 ns slow, 0.217 ns fast; tap spread 0.010 ns; layers, budgets, scan flush, reset, handover and floorplan pass; ``make antenna-strict`` wrote no report (path fault of C9; A9 on the same GDS passes); ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.3
+     - one ``make signoff`` from a clean clone, 2 h 24 min beside other runs; C10 with the route stage's two setup margins (ECO clean from +0.05 ns, ``s_axis_*`` at 3.6 ns); four ECO rounds; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.085 ns (filter), hold +0.030 ns; skew 0.504 ns slow, 0.217 ns fast; tap spread 0.010 ns; layers, budgets, scan flush, reset, handover and floorplan pass; ``make antenna-strict`` wrote no report (path fault of C9; A9 on the same GDS passes); ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.3
    * - A9
      - caf_top
      - C12's GDS, ``make antenna-strict`` at 7f17fe0

@@ -13,8 +13,8 @@ SRAMs in all, and the AHB-Lite control registers.
 
 **Release 1.3** carries the figures of run C12: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-76f291c, with `build/` linked to an empty folder, beside other runs on the
-machine. caf_part ends in SIGNOFF PASS, and again with
+76f291c, with `build/` linked to an empty folder. It took 2 h 24 min,
+beside other runs on the machine. caf_part ends in SIGNOFF PASS, and again with
 `signoff run --release`. **caf_top is not signed off.** It ends in SIGNOFF
 OPEN, because its mutant check catches 25 of 30 (bar 85%). Every other check
 passes, and `--release` fails on that open item alone. Sign-off would replace
