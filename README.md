@@ -32,11 +32,12 @@ no gate over 200. Every other own check passed in C12, the routing layers
 among them. The commit is tagged `release-1.3`. Later commits change only
 the antenna script, the records, the documents and the pending list.
 
-Release 1.3 differs from release 1.2 in the flow alone: a buffer beside each
+Release 1.3 differs from release 1.2 in the flow and the own checks alone
+(RTL, bench and constraints are unchanged): a buffer beside each
 clock gate far from its tree, only the H on the clock layers, and two setup
 margins in the top's route stage (record "Top setup and electrical misses by
 cause": Only the H on the clock layers; Sample inputs after the clock-gate
-buffers). The RTL is the same.
+buffers).
 
 Release 1.2 (tag `release-1.2`, 5ee125d, run C8) had the top's own clock
 nets on TopMetal1. Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed
