@@ -329,15 +329,15 @@ from reading its guides on the way:
   as in C8. H nets whose pins lie within 50 um of each other are now routed
   as signals too.
 
-================================================ ========== ==========
-Global step (guides, and the router's report)    Q1         L1
-================================================ ========== ==========
-Nets other than the H with TopMetal1 guides      1,594      0
+================================================ =========== ==========
+Global step (guides, and the router's report)    Q1          L1
+================================================ =========== ==========
+Nets other than the H with TopMetal1 guides      1,594       0
 ``clk`` and ``clknet_h_trunk_0`` on Metal4       574, 230 um none
-TopMetal1 demand                                 4.56%      0.20%
-Metal2 demand                                    35.20%     38.79%
-Overflow                                         0          0
-================================================ ========== ==========
+TopMetal1 demand                                 4.56%       0.20%
+Metal2 demand                                    35.20%      38.79%
+Overflow                                         0           0
+================================================ =========== ==========
 
 Once routed, L1 still had one net other than the H on TopMetal1
 (``clknet_1_0_0_clknet_core``, 445 um): the first antenna repair after
