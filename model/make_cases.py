@@ -161,6 +161,19 @@ def cases():
         "correlated": [], "noise": [],
     })
 
+    # Bin-centred tones of one amplitude in subbands 3 and 7, both in partition
+    # 3. Every cell of the two holds the same power, with bit 7 set, so the tie
+    # rule alone orders the lists.
+    raw = np.arange(RAW_LOW, RAW_HIGH)
+    tones = 140 * (np.exp(2j * np.pi * 3 * raw / 16) + np.exp(2j * np.pi * 7 * raw / 16))
+    table.append({
+        "name": "equal_power",
+        "search": model.Search(bulk_delay=-21, mask=0x0088, lag_start=0, lag_stride=model.LANES, dwell=1, warmup=2,
+                               levels=1, requant=5),
+        "setup_pair": 40, "first_gap": 216, "gaps": [],
+        "correlated": [(tones, 1.0, -21)], "noise": [],
+    })
+
     rng = np.random.default_rng(1505)
     bulk = -100
     table.append({
@@ -286,6 +299,11 @@ def main():
             lowest = sorted(lag for _, _, lag in model.grid_lags(search))[:model.LIST_LENGTH]
             assert merged == [(True, 1, lag, 0) for lag in lowest]
 
+        if name == "equal_power":
+            powers = {power for (subband, _), power in run["levels"][0]["cells"].items() if search.mask >> subband & 1}
+            assert len(powers) == 1 and min(powers) & 0x80, "equal_power cells differ or have bit 7 clear"
+            assert merged == [(True, 3, lag, min(powers)) for lag in range(model.LIST_LENGTH)]
+
         folder = os.path.join(CASES, name)
         os.makedirs(folder, exist_ok=True)
         write(folder, "stream.hex", ["%013x" % word for word in stream])
@@ -297,7 +315,7 @@ def main():
         write(folder, "result.hex", ["%016x" % beat for beat in run["result"]])
 
         rms, share = saturation(stream, run, search.requant)
-        print("%-9s %6d pairs, %d level(s), RESULT_BULK %d, strongest subband RMS %.1f, %.2f%% saturated at most"
+        print("%-11s %6d pairs, %d level(s), RESULT_BULK %d, strongest subband RMS %.1f, %.2f%% saturated at most"
               % (name, len(stream), search.levels, run["result_bulk"], rms, 100 * share))
         if name == "workload":
             for level in run["levels"]:

@@ -1167,6 +1167,18 @@ module caf_tb;
     reg_expect(REG_STATUS, 32'h0, STATUS_FLAGS, "STATUS after the search");
   endtask
 
+  // Equal powers at zero, then equal non-zero powers within one partition,
+  // where the tie rule alone orders its list.
+  task automatic test_ties();
+    int s;
+    test_completion_clear();
+    if (case_choice != "") return;
+    m_ready_mode = 0;
+    load_case(1, "equal_power");
+    run_case(1, 1'b0, s);
+    check_completion(1);
+  endtask
+
   // STATUS read in every cycle while the completion arrives. Busy falls on
   // the AHB side before done is set, by the margin that the interface gives.
   task automatic test_busy_done();
@@ -2109,7 +2121,7 @@ module caf_tb;
         if (case_choice == "") test_case_sequence('{"mask", "part0", "strong"});
         else test_single_case("mask");
       end
-      "ties":         test_completion_clear();
+      "ties":         test_ties();
       "dwell": begin
         test_busy_done();
         load_case(1, "short");

@@ -100,7 +100,7 @@ build() {
   done
   timeout 3600 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module trace_tb --Mdir $dir/obj -j 1 \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb -I$dir/rtl -I$dir $MACROS $OUT/clock_gate_cell.sv $sources \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Itb -I$dir/rtl -I$dir -I$HERE $MACROS $OUT/clock_gate_cell.sv $sources \
     $BENCH_FILES $HERE/trace_tb.sv > $dir/build.log 2>&1 || status=$?
   echo $status > $dir/build.status
 }
@@ -213,8 +213,23 @@ for name in "$@"; do
       detail="run $run: ${findings#, }"
     fi
   done
+
+  # Reach, from the unmutated design's runs
+  reached_runs=0
+  reached_cycles=0
+  for plusargs in "${PLUSARGS[@]}"; do
+    reach_file=$OUT/reference/runs/$(run_name "$plusargs").reach
+    count=$(awk -v name=$name '$1 == name { print $2 }' $reach_file 2> /dev/null || true)
+    [[ "$count" =~ ^[0-9]+$ ]] || die "no reach count for $name in $reach_file"
+    [ $count = 0 ] || reached_runs=$((reached_runs + 1))
+    reached_cycles=$((reached_cycles + count))
+  done
+  if [ $reached_runs = 0 ] && [ $result = PASS ]; then
+    result=FAIL
+    detail="no run reaches the mutation, so equal traces show nothing"
+  fi
   [ $result = PASS ] || verdict=FAIL
-  echo "SURVIVOR $name $result: $detail [${CHANGE[$name]}]"
+  echo "SURVIVOR $name $result: $detail; reached in $reached_runs of ${#PLUSARGS[@]} runs, $reached_cycles cycles [${CHANGE[$name]}]"
 done
 
 echo "wall time $((SECONDS - START)) s"

@@ -65,5 +65,6 @@ module trace_tb;
 
   // MUTATION
   `include "mutation.svh"
+  `include "reach.svh"
 
 endmodule
