@@ -346,19 +346,19 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C12 (one ``make signoff`` from a clean
-checkout of 76f291c), which carries release 1.3.
+The figures below are from run C14 (one ``make signoff`` from a clean
+checkout of 4f29068), which carries release 1.4.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
 - ``caf_top`` is not signed off. Every sign-off check passes but the mutant
   bar of the testbench (25 of 30 caught, bar 85%), which does not concern
   the netlist. The five survivors leave every output port's trace unchanged
-  in all bench runs. Setup +0.264 ns, hold +0.058 ns at sign-off, timed with
-  the partition's Liberty views. Flat timing across both levels, with
-  sign-off's extraction and the kit's own Liberty, meets setup by 0.085 ns
-  and hold by 0.030 ns.
-- Skew across the ``clk`` domain is 0.504 ns at slow against 0.7 ns.
+  in all bench runs, and each acts in at least one. Setup +0.271 ns, hold
+  +0.062 ns at sign-off, timed with the partition's Liberty views. Flat
+  timing across both levels, with sign-off's extraction and the kit's own
+  Liberty, meets setup by 0.072 ns and hold by 0.034 ns.
+- Skew across the ``clk`` domain is 0.505 ns at slow against 0.7 ns.
 - The H runs on Metal5 and TopMetal1, and the top's own clock nets below it
   on Metal1 to Metal5 with its signals (``make layers-final`` passes). Up to
   release 1.2 the top's own clock nets also used TopMetal1 (297 nets in C8).
@@ -366,13 +366,15 @@ checkout of 76f291c), which carries release 1.3.
   than the budget in the table of pins (Pins).
 - Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
   the top beside it, on the same net. The stricter antenna deck then finds
-  no gate over a ratio of 200 in C12's GDS (run A9).
+  no gate over a ratio of 200 in C14's GDS.
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
   can be lost. Release 1.1 and later hold the start off until the hand-over.
   Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
   has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
-  has the top's own clock nets on TopMetal1.
+  has the top's own clock nets on TopMetal1. Release 1.3 (76f291c) has the
+  same RTL, constraints and flow as release 1.4, with a top layout that
+  differs after the first ECO round of the route stage.
 
 Sign-off did not cover the following:
 

@@ -762,27 +762,79 @@ for each survivor, and found none that an allowed port sequence can show:
 
 Sign-off replaces a mutant once a proof shows that no output changes. Each
 of the five proofs runs under ``prlimit --cpu=20`` and leaves an empty log,
-with ``patience = 4``, with ``patience = 40`` (run M1) and again with
-sign-off 1.6d (run M2). Sign-off's help gives about a minute for a proof and
-says that patience multiplies every time-out, so the pending row's reason
-starts with ``tool:``. The own check ``make survivors`` stands in. It applies
-each mutation to its named instance alone, from patches and one force in a
-bench wrapper (``tests/survivors``), and compares a trace of every output
-port, per clock, against the unmutated design in all twelve bench runs.
+with ``patience = 4``, with ``patience = 40`` (run M1), with sign-off 1.6d
+(run M2) and again at 5b79355 (run M5). Sign-off's help gives about a minute
+for a proof and says that patience multiplies every time-out, so the pending
+row's reason starts with ``tool:``. The own check ``make survivors`` stands
+in. It applies each mutation to its named instance alone, from patches and
+one force in a bench wrapper (``tests/survivors``), and compares a trace of
+every output port, per clock, against the unmutated design in all twelve
+bench runs. It also counts, in the unmutated runs, the cycles in which the
+mutated operator or signal would give another value, and fails a survivor
+that no run reaches, because equal traces then show nothing.
 
-========== =========================================== ==============
-Mutant     Change                                      Traces (M3)
-========== =========================================== ==============
-4          ``u_part1`` sequencer ``run`` stuck at 1    24 of 24 equal
-11         ``u_part3`` sorter tie test, power bit 7    24 of 24 equal
-18         ``~done_acknowledge`` stuck at 1            24 of 24 equal
-23         filter memory read enable in write cycles   24 of 24 equal
-30         ``pair_valid`` without reset                24 of 24 equal
-control    ``u_part1.u_merge.own_ready`` inverted      24 of 24 differ
-========== =========================================== ==============
+The first count (run V1) was taken where the change would reach a register.
+It found 11 and 18 in no run, and failed both. That follows from the order
+arguments above: the tie test never decides an insertion, and ``started`` is
+already low whenever the mutated branch fires. At the operator, 18 acts in
+10 of 12 runs, in every completion. For 11, no run had equal non-zero powers,
+so the tie rule of the interface (Candidate stream) had been tested only at
+zero power. The ties run now adds a second search, ``equal_power``, with
+bin-centred tones of one amplitude in subbands 3 and 7, both in ``u_part3``.
+Every cell of the two holds power 123,008 (bit 7 set), and the list is
+subband 3, lags 0 to 7. The first version of this test left
+``m_axis_tready`` under the test's control, so the unmutated ties run failed
+(V2). The test now returns the sink to always ready (B1). V3 counted 11 in
+every cycle, including those where no insertion used the compare, so the
+count now covers insertions only.
+
+========== =========================================== ============== ==========================
+Mutant     Change                                      Traces (V4)    Reached (V4)
+========== =========================================== ============== ==========================
+4          ``u_part1`` sequencer ``run`` stuck at 1    24 of 24 equal 12 runs, 487,959 cycles
+11         ``u_part3`` sorter tie test, power bit 7    24 of 24 equal 1 run, 90 insertions
+18         ``~done_acknowledge`` stuck at 1            24 of 24 equal 10 runs, 40 cycles
+23         filter memory read enable in write cycles   24 of 24 equal 10 runs, 111,726 cycles
+30         ``pair_valid`` without reset                24 of 24 equal 1 run, 4 cycles
+control    ``u_part1.u_merge.own_ready`` inverted      differ         10 runs, 24 cycles
+========== =========================================== ============== ==========================
 
 The control mutation is one that sign-off catches, and the check fails on
-it (first difference at clk cycle 24,262 of the workload run). The check
-does not measure whether each patched signal ever took another value inside
-the design, so equal traces can partly mean that a run never reached the
-change. caf_top stays at SIGNOFF OPEN on this item.
+it (first difference at clk cycle 24,262 of the workload run). The reach is
+counted on the unmutated design's values, at the mutated operator. It does
+not show that a register of the mutant took another value, and for 11 and 18
+none can, by the order arguments above. With the new search, sign-off's
+mutant check still catches 25 of 30 with the same survivors, and coverage
+passes (M6). caf_top stays at SIGNOFF OPEN on this item.
+
+Repeat runs C13 and C14
+-----------------------
+
+C13 repeated release 1.3's flow at 5b79355, where only the antenna script's
+path fix and the records had changed. Its recorded figures equal C12's, and
+``strmcmp`` finds no difference between the two runs' GDS at either level.
+The stricter antenna deck now runs inside ``make signoff`` and passes, with
+no gate over 200.
+
+C14 carries release 1.4 (4f29068), whose RTL, constraints and flow equal
+C13's. The partition's GDS is again the same. The top's is not. Both runs
+read the same global-route database, and the first ECO round of the route
+stage found the same misses and made the same 859 edits. Its incremental
+global route then wrote different guides::
+
+    C13  [INFO DRT-0157] Number of guides:     277723
+    C14  [INFO DRT-0157] Number of guides:     277727
+
+From there the rounds part:
+
+===== ======================== ======================== ==================
+Run   ECO 2 routed setup (ns)  Last round setup (ns)    Flat setup (ns)
+===== ======================== ======================== ==================
+C13   -0.101                   +0.100 (round 4)         +0.085
+C14   -0.078                   +0.087 (round 3)         +0.072
+===== ======================== ======================== ==================
+
+Both ran at 8 threads, partly beside each other and beside other jobs. We did
+not find the cause, and did not test whether the load on the machine plays a
+part. Every check passes in both, so the stage is listed as not exactly
+repeatable rather than as a miss.

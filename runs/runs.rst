@@ -834,6 +834,105 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - ANTENNA PASS: no gate over 200
+   * - M5
+     - caf_top
+     - 5b79355, sign-off 1.6d
+     - sign-off's mutant check alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25 of 30 caught, the same five survivors; each proof again under ``prlimit --cpu=20`` with an empty log; 197 s (Hand-over fix and the mutant bar)
+   * - V1
+     - caf_top
+     - 5b79355 with a reach count in the trace wrapper, uncommitted
+     - ``make survivors`` with the count where the change would reach a register, 3 jobs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - traces equal for all five; 11 and 18 reached in no run (SURVIVOR FAIL for both: the new rule seen to fail); 4 in 12 runs, 23 in 10, 30 in 1; 21 min (Hand-over fix and the mutant bar)
+   * - V2
+     - caf_top
+     - V1 with the count at the operator and the ``equal_power`` search in the ties run, uncommitted
+     - ``make survivors``, 4 jobs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the unmutated ties run fails: the new search found ``m_axis_tready`` still under the test's control, so no candidate was taken; the test now sets the sink to always ready
+   * - B1
+     - caf_top
+     - V2 with the sink fix, uncommitted
+     - sign-off's design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 12 runs, 47 s; the ties run completes both searches
+   * - V3
+     - caf_top
+     - B1's files
+     - ``make survivors``, 4 jobs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all five PASS; 11 counted in every cycle, also where no insertion used the compare (1,427 cycles in 9 runs), so the count was narrowed to insertions
+   * - M6
+     - caf_top
+     - B1's files, sign-off 1.6d
+     - sign-off's mutant and coverage checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants 25 of 30, the same survivors; coverage PASS (Hand-over fix and the mutant bar)
+   * - V4
+     - caf_top
+     - the files committed as 4f29068
+     - ``make survivors``, 4 jobs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all five PASS with equal traces in 24 of 24; reach in the unmutated runs: 4 in 12 runs (487,959 cycles), 11 in 1 (90, the ``equal_power`` search), 18 in 10 (40), 23 in 10 (111,726), 30 in 1 (4); control differs (workload, clk cycle 24,262) and fails; 16 min (Hand-over fix and the mutant bar)
+   * - C13
+     - both
+     - 5b79355
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone, 2 h 13 min beside other runs; recorded figures and GDS of both levels the same as C12's (``strmcmp``); every own check passes, ``make antenna-strict`` too (no gate over 200); caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (Repeat runs C13 and C14)
+   * - C14
+     - both
+     - 4f29068
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.271 top
+     - 0
+     - +0.066 part, +0.062 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,468 top
+     - one ``make signoff`` from a clean clone, 2 h 12 min beside C13 and other runs; the partition's GDS the same as C12's; the top's differs from the first ECO round's incremental global route on, three ECO rounds; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.072 ns, hold +0.034 ns; skew 0.505 ns slow, 0.218 ns fast; tap spread 0.010 ns; every own check passes, the stricter antenna deck (no gate over 200) and ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.4 (Repeat runs C13 and C14)
 
 Records
 -------
