@@ -35,9 +35,10 @@ paths. Run C13, of 5b79355, gave the same recorded figures and the same
 GDS at both levels as C12.
 
 Release 1.3 (tag `release-1.3`, 76f291c, run C12) has the same partition
-layout, and its top differs from C14's only after the first ECO round of the
-route stage (see below). Its own `make antenna-strict` wrote no report inside `make signoff`, because
-the antenna deck took the relative report path from the layout's folder.
+layout. Its top equals C13's and differs from C14's only after the first ECO
+round of the route stage (see below). Its own `make antenna-strict` wrote no
+report inside `make signoff`, because the antenna deck took the relative
+report path from the layout's folder.
 Release 1.3 differed from release 1.2 in the flow and the own checks alone:
 a buffer beside each clock gate far from its tree, only the H on the clock
 layers, and two setup margins in the top's route stage (record "Top setup
