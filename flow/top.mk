@@ -70,9 +70,19 @@ $(TOP_DIR)/6_groute.odb: $(call stamp,$(TOP_DIR)/5_cts.odb $(TOP_FLOW)/6_route.t
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
 	@grep -E '^(global route|after|partition (edge|input))|GRT-0012|ANT-0002' $(TOP_DIR)/logs/6_groute.log
 
-$(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl flow/extract.tcl) $(TOP_SETUP)
+# The detail step runs with glibc's malloc perturbation, so that every block
+# the tools allocate starts with the same byte pattern rather than with what
+# the detailed router's threads left in the heap. Without it, the first ECO
+# round's incremental global route wrote 277,722, 277,723 or 277,727 guides
+# from the same database and the same 859 edits (runs E4, C13 and C14), while
+# the same kind of ECO in a fresh session repeated exactly (K1 to K6). With
+# it, K7 and K8 wrote C13's route database byte for byte (record "Repeat runs
+# C13 and C14").
+TOP_ROUTE_TUNABLES := glibc.malloc.perturb=165
+$(TOP_DIR)/6_route.odb: $(call stamp,$(TOP_DIR)/6_groute.odb $(TOP_FLOW)/6_route.tcl flow/extract.tcl) $(TOP_SETUP) \
+		$(call value_stamp,top_route_tunables,$(TOP_ROUTE_TUNABLES))
 	@echo "top-route"
-	@$(call run,$(TOP_DIR)/logs/6_route.log,env ROUTE_STEP=detail INPUT_DB=$(TOP_DIR)/6_groute.odb OUTPUT_DB=$@ \
+	@$(call run,$(TOP_DIR)/logs/6_route.log,env GLIBC_TUNABLES=$(TOP_ROUTE_TUNABLES) ROUTE_STEP=detail INPUT_DB=$(TOP_DIR)/6_groute.odb OUTPUT_DB=$@ \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(TOP_FLOW)/6_route.tcl)
 	@grep -E '^(detailed route|routed|timing eco)' $(TOP_DIR)/logs/6_route.log
 
