@@ -35,8 +35,8 @@ the south and north partitions are 29.82 um, and the north strip above
 y 1,783.74 um holds the filter SRAM (``u_filter.u_history.u_macro``, R0, at
 (256.80, 1,859.34) um) and the top's front-end logic.
 
-The views describe ``caf_top`` in R0, which is the only orientation we have
-built and checked. The pins lie on the west, north and south edges, and the
+The views describe ``caf_top`` in R0, which is the only orientation that has
+been built and checked. The pins lie on the west, north and south edges, and the
 east edge has none. Placed in R0, MX, MY or R180 the TopMetal2 supply straps
 stay horizontal, the kit's preferred direction for that layer. A rotation by
 90 degrees would turn them, and every pin layer, against the kit's preferred
@@ -179,8 +179,8 @@ Metal1 to TopMetal1 inside it, which a placement blockage and routing
 obstructions on those six layers enforce.
 
 Only the ``caf_top`` TopMetal2 supply straps cross the square, seven of VDD
-and seven of VSS in R5. We checked the routed R5 layout for any other shape
-inside it and found none. The trunk slots on either side (25.68 um wide) are
+and seven of VSS in R5. A check of the routed R5 layout for any other shape
+inside it found none. The trunk slots on either side (25.68 um wide) are
 kept free of other cells up to the north taps, and the ``clk`` pin lies
 13.2 um west of the square.
 
@@ -202,7 +202,7 @@ Supply reaches ``caf_top`` only on TopMetal2:
 
 TopMetal2 is the kit's top metal, so the chip's grid joins the straps at their
 ends, on TopMetal2 across the 9.6 um between the core edge and the die edge.
-We expect every strap to be joined at both the west and the east end.
+Every strap is meant to be joined at both the west and the east end.
 
 The static drop is shared as 1.5% at the top and 1.5% inside a partition, 3%
 per rail in all (plan, Power). The sign-off analysis holds every strap at the
@@ -346,19 +346,19 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C14 (one ``make signoff`` from a clean
-checkout of 4f29068), which carries release 1.4.
+The figures below are from run C15 (one ``make signoff`` from a clean
+checkout of 213099f), which carries release 1.5.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
 - ``caf_top`` is not signed off. Every sign-off check passes but the mutant
   bar of the testbench (25 of 30 caught, bar 85%), which does not concern
   the netlist. The five survivors leave every output port's trace unchanged
-  in all bench runs, and each acts in at least one. Setup +0.271 ns, hold
-  +0.062 ns at sign-off, timed with the partition's Liberty views. Flat
+  in all bench runs, and each acts in at least one. Setup +0.264 ns, hold
+  +0.058 ns at sign-off, timed with the partition's Liberty views. Flat
   timing across both levels, with sign-off's extraction and the kit's own
-  Liberty, meets setup by 0.072 ns and hold by 0.034 ns.
-- Skew across the ``clk`` domain is 0.505 ns at slow against 0.7 ns.
+  Liberty, meets setup by 0.085 ns and hold by 0.030 ns.
+- Skew across the ``clk`` domain is 0.504 ns at slow against 0.7 ns.
 - The H runs on Metal5 and TopMetal1, and the top's own clock nets below it
   on Metal1 to Metal5 with its signals (``make layers-final`` passes). Up to
   release 1.2 the top's own clock nets also used TopMetal1 (297 nets in C8).
@@ -366,15 +366,17 @@ checkout of 4f29068), which carries release 1.4.
   than the budget in the table of pins (Pins).
 - Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
   the top beside it, on the same net. The stricter antenna deck then finds
-  no gate over a ratio of 200 in C14's GDS.
+  no gate over a ratio of 200 in C15's GDS.
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
   can be lost. Release 1.1 and later hold the start off until the hand-over.
   Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
   has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
-  has the top's own clock nets on TopMetal1. Release 1.3 (76f291c) has the
-  same RTL, constraints and flow as release 1.4, with a top layout that
-  differs after the first ECO round of the route stage.
+  has the top's own clock nets on TopMetal1. Release 1.3 (76f291c) has
+  release 1.5's layout at both levels. Release 1.4 (4f29068) has the same
+  RTL, constraints and partition, with a top layout that differs after the
+  first ECO round of the route stage, which up to release 1.4 did not always
+  repeat exactly.
 
 Sign-off did not cover the following:
 

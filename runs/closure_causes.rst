@@ -35,10 +35,10 @@ partition, and the skew across ``clk`` read 0.744 ns at slow.
 Estimate against extraction
 ---------------------------
 
-We timed the 20 worst routed endpoints of R5 with ``flow/path_table.tcl``,
+The 20 worst routed endpoints of R5 were timed with ``flow/path_table.tcl``,
 once on its routed database with the flow's slow-corner extraction and once
-on its clock-tree database with placement parasitics, and joined the two with
-``flow/path_compare.py``. The table is in :doc:`r5_paths`. Averaged over the
+on its clock-tree database with placement parasitics, and the two were joined
+with ``flow/path_compare.py``. The table is in :doc:`r5_paths`. Averaged over the
 20 paths, extraction less estimate:
 
 ======================== ==========
@@ -85,7 +85,7 @@ global route).
 Synthesis delay target
 ----------------------
 
-Confirmed. ABC was given the whole period (``-D 7500``), but our script had
+Confirmed. ABC was given the whole period (``-D 7500``), but the flow's script had
 no ``{D}`` in it, and ``stime -c``, ``upsize -c`` and ``dnsize -c`` timed with
 the library's wire-load model (``50k``). ABC's own report:
 
@@ -108,7 +108,7 @@ cell counts stayed at 25,337 and 16,995. Without wires at the slow corner,
 the filter's worst partial product went from 5.18 to 5.04 ns and the FFT's
 worst path from 6.35 to 5.77 ns.
 
-We also tried Yosys's Booth pass on the multipliers. The top grew by 548
+Yosys's Booth pass on the multipliers was tried as well. The top grew by 548
 cells, and the filter's worst partial product became slower (5.78 ns), since
 the final adder came out as a ripple chain. It is not used.
 
@@ -123,7 +123,7 @@ takes 5.18 ns. Wires therefore dominate the loss, but through the load of
 long nets and not through resistance. The lane's coefficient registers lie
 from x = 235 to 991 um along the 130 um high north strip, which the filter's
 4,000 or so cells fill from x = 174 to 1,164 um. A placement region would
-not make the strip any taller, so we did not add one.
+not make the strip any taller, so none was added.
 
 The top's clock tree
 --------------------
@@ -132,8 +132,7 @@ The tree builder already steers round hard blockages and placed macros
 (CTS-0201 in R5's log too), and ``-obstruction_aware`` gave the same tree:
 R6 (with the flag) and R7 (without it) logged the same figures line for
 line. Legalizing moved 182 tree buffers more than 20 um in R5 and 240 in R9,
-the furthest 457 um, so the straddling clusters remain. We did not find a
-setting that keeps the builder's clusters off the strip and spine boundary.
+the furthest 457 um, so the straddling clusters remain. No setting was found that keeps the builder's clusters off the strip and spine boundary.
 
 R6 to R8 also showed two faults. The buffer
 step took the SRAM's clock pin, and the tree builder then skipped the whole
@@ -259,7 +258,7 @@ fails both rules:
 The global router takes a net's layer range from the timing graph's clock
 network and not from the net's type. With the inner clock nets typed as
 signals before global routing on R5's tree database, 1,283 of 2,736 of them
-still got TopMetal1 guides. We found no per-net layer range in the router,
+still got TopMetal1 guides. The router offers no per-net layer range,
 and the item stayed open until the change in Only the H on the clock layers.
 
 Clock nets in global route
@@ -275,7 +274,7 @@ guides lay 1,008 um on Metal2 and 317 um on Metal1. Twenty-five such
 buffers sit at x = 1,074 um, fed by sixth-level nets of 700 to 1,300 um.
 
 The flow asks for the clock range Metal5 to TopMetal1 on every clock net
-that drives no register. We read the guides of those nets on C2's tree
+that drives no register. The guides of those nets were read on C2's tree
 database after a global route alone (G2, the flow's settings):
 
 ========== ================= ==========================
@@ -426,8 +425,8 @@ Flat timing with sign-off's own netlists and extraction still read
   own files (revision 0.1.4), whose cells on this path are 4 to 6% slower
   (``sg13g2_xor2_1`` 0.284 against 0.272 ns). The data path took 6.752 ns
   in flat timing against 6.496 ns at sign-off, with the clock paths within
-  0.015 ns. We keep the kit's newer files in the flow and in our own
-  checks, which makes them the stricter of the two.
+  0.015 ns. The flow and the own checks keep the kit's newer
+  files, which makes them the stricter of the two.
 - The partition's timing ECO repaired fanout with two ``sg13g2_buf_1`` on
   ``a_sample[0]`` (0.601 and 0.575 ns). Setup read -0.046 ns before the ECO
   and -0.197 ns once the buffers were routed, and the ECO rounds after it
@@ -439,7 +438,7 @@ read -0.227 ns, and two resized cells took it to +0.121 ns in round 2.
 
 Flat timing, the level reports and the budget check now read sign-off's
 netlists and extraction (the folders ``layout`` and ``parasitics`` of each
-level's sign-off output), so that our figures and sign-off's rest on the
+level's sign-off output), so that the own figures and sign-off's rest on the
 same wires.
 
 Scan port budgets
@@ -573,8 +572,8 @@ Skew across ``clk``, slow              0.567 ns  0.593 ns
 C6's column is from sign-off's extraction. T9's worst setup path lies inside
 the filter (``coefficient`` to ``product_0``), away from the link, and moved
 with the new route. Every budget holds in T9, but by 0.009 ns at slow, and
-T9 is a trial, not a clean-checkout run. We streamed its GDS with
-``flow/gds.py`` and ran sign-off on it. caf_top came out SIGNOFF OPEN on the
+T9 is a trial, not a clean-checkout run. Its GDS was streamed with
+``flow/gds.py`` and signed off. caf_top came out SIGNOFF OPEN on the
 mutant bar alone, with setup +0.211 ns and hold +0.048 ns. On sign-off's
 extraction ``make budgets`` passes, with ``u_part3``'s ``cout_*`` minimum at
 +0.021 ns at slow and +0.001 ns at fast. The fast margin is too thin to count
@@ -692,7 +691,7 @@ are etched the gate carries the top's wire and its own with no diode. The
 partition alone passes the same deck (0 violations on C5's partition GDS).
 
 Trial N1 (branch ``antenna``) moved each port diode beside the gate that it
-protects after hold repair, and we streamed C5's top DEF with that partition.
+protects after hold repair, and C5's top DEF was streamed with that partition.
 The deck then reports 14 gates over 220 and a highest ratio of 694.6, against
 18 and 1148.0. The partition's timing was unchanged (slow setup +0.126 ns,
 fast hold +0.050 ns). It is not a fix. Near the pins the legalizer left the
@@ -746,8 +745,8 @@ the testbench runs the hand-over after its own search. C6 is the first full
 run with the fix, and ``make handover`` passes there.
 
 The fix moves the mutant draw at caf_top. Of its 30 mutants, 25 are caught
-(83.3%, bar 85%), and 16 of 20 control mutants. We looked for a better test
-for each survivor, and found none that an allowed port sequence can show:
+(83.3%, bar 85%), and 16 of 20 control mutants. A better test was sought
+for each survivor, and none was found that an allowed port sequence can show:
 
 - 18 (``~done_acknowledge`` stuck at 1 in ``u_cross_hclk.started``) needs a
   start taken while ``done_seen`` is still high, which the fix rules out.
@@ -834,7 +833,61 @@ C13   -0.101                   +0.100 (round 4)         +0.085
 C14   -0.078                   +0.087 (round 3)         +0.072
 ===== ======================== ======================== ==================
 
-Both ran at 8 threads, partly beside each other and beside other jobs. We did
-not find the cause, and did not test whether the load on the machine plays a
-part. Every check passes in both, so the stage is listed as not exactly
-repeatable rather than as a miss.
+Both ran at 8 threads, partly beside each other and beside other jobs.
+Every check passes in both. The runs below looked for the cause.
+
+The global router keeps the nets that an edit touches in a set ordered by
+their addresses in memory, and routes them again in that order when an
+incremental route ends. Runs E4 and E5 repeated C14's route stage from its
+global-route database at 7 threads, side by side, with a scratch copy of
+the stage script that listed the 1,522 nets on the cells that the first ECO
+round changed, with their addresses. E5 also created and deleted 20,000
+nets before detailed routing, so that the nets that the round creates would
+take slots allocated before the router's threads ran. In both runs the
+nets' address order equalled their id order, and the two lists were the
+same, yet the guides differed::
+
+    E4  [INFO DRT-0157] Number of guides:     277722
+    E5  [INFO DRT-0157] Number of guides:     277723
+
+The order of the touched nets is therefore not the cause, and the
+reservation was not kept. Both runs were stopped after the first round.
+
+K1 to K6 each read C14's last check database of the route stage in a fresh
+session, with a scratch script: they repaired setup to 0.3 ns and hold to
+0.15 ns on its extracted wires (1,601 cells new, resized or moved), dropped
+the wires of those cells' nets and ended an incremental global route. Four
+ran at 3 threads side by side, two at 7 threads side by side. All six wrote
+the same guide file (403,793 lines, one MD5 sum). The incremental route
+repeated whenever no detailed route had run before it in the session.
+
+What the two cases differ in is the heap. In the route stage, the detailed
+router's threads have allocated and freed memory before the global router
+allocates its own, and a read of memory that the router allocates but never
+writes would see what the threads left, which changes from run to run.
+glibc's malloc perturbation (``GLIBC_TUNABLES=glibc.malloc.perturb=165``)
+fills every new allocation with one byte pattern (0x5a) and every freed one
+with another. K7 and K8 ran C14's route stage with it, at 7 threads side by
+side, and K9 again beside C15: all three wrote C13's route database byte for
+byte, with four ECO rounds as in C13. C15, the full run of 213099f at 8
+threads, did the same (one MD5 sum for the ``6_route.odb`` of C13, K7, K8,
+K9 and C15), and its GDS equals C13's at both levels (``strmcmp``). No
+report names the read, so the cause is an inference from these runs, not a
+finding in the router's code, and four runs that agree do not prove that
+every run will.
+
+The top's route stage now runs with the perturbation (flow/top.mk, from
+213099f). It took 2,785, 2,767 and 2,996 s in K7, K8 and K9 at 7 threads
+and 2,688 s in C15 at 8 threads, all beside other runs, against 2,606 s for
+C13 at 8 threads without it.
+
+The partition's route stage has the same sequence, a detailed route and
+then incremental global routes in one session, at 4 threads. It wrote the
+same database in C12, C13, C14 and C15 without the perturbation, and K10
+ran it with the perturbation on C14's global-route database and wrote that
+same database again (one MD5 sum). The partition's flow was left without
+the setting, since C15 was already running when K10 ran; a partition run that
+parted would show as a different ``6_route.odb`` at the same commit.
+
+Whether L1's segmentation fault in ``endIncremental`` has the same cause is
+not known. K7 to K9 and C15 ended the stage cleanly.

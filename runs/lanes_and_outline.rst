@@ -14,7 +14,7 @@ The first placement of ``caf_part`` (P1) used the first outline estimate,
 Flops alone, 2,642 of them at 63.5 um2 with scan, took 168,000 um2, and
 repair added 2,306 buffers. A core at 86% leaves no room for the clock tree,
 hold repair or routing. The cells are larger than the estimate assumed (about
-14.5 um2 a cell after synthesis), so we redrew the die from the synthesized
+14.5 um2 a cell after synthesis), so the die was redrawn from the synthesized
 areas: 290,600 um2 a partition and about 390,000 um2 at the top, a quarter
 more for scan, repair and the tree, plus 733,674 um2 of SRAM, at 52% of the
 core. That gives a 4:3 die of 2,690.4 x 2,017.8 um and a partition outline of

@@ -933,6 +933,83 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,468 top
      - one ``make signoff`` from a clean clone, 2 h 12 min beside C13 and other runs; the partition's GDS the same as C12's; the top's differs from the first ECO round's incremental global route on, three ECO rounds; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.072 ns, hold +0.034 ns; skew 0.505 ns slow, 0.218 ns fast; tap spread 0.010 ns; every own check passes, the stricter antenna deck (no gate over 200) and ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.4 (Repeat runs C13 and C14)
+   * - E4
+     - caf_top
+     - 0c1adbf, scratch stage script
+     - route stage from C14's global route, first ECO round, 7 threads
+     - -0.401
+     - -2.267
+     - -0.017
+     - 
+     - 
+     - 
+     - lists the 1,522 nets on the 859 changed cells with their addresses: address order equals id order; 277,722 guides after the round's incremental global route; stopped after the first round (Repeat runs C13 and C14)
+   * - E5
+     - caf_top
+     - 0c1adbf, scratch stage script
+     - as E4, beside it, with 20,000 nets created and deleted before detailed routing
+     - -0.401
+     - -2.267
+     - -0.017
+     - 
+     - 
+     - 
+     - the same 1,522 nets in the same order as E4; 277,723 guides, as C13; stopped after the first round; reservation not kept (Repeat runs C13 and C14)
+   * - K1 to K6
+     - caf_top
+     - 0c1adbf, scratch script
+     - ECO and incremental global route in a fresh session on C14's last route check database
+     - +0.087
+     - 0
+     - +0.079
+     - 
+     - 
+     - 
+     - setup repaired to 0.3 ns, hold to 0.15 ns, 1,601 cells new, resized or moved; K1 to K4 at 3 threads, K5 and K6 at 7; all six guide files the same (403,793 lines) (Repeat runs C13 and C14)
+   * - K7, K8
+     - caf_top
+     - 0c1adbf, with the route stage's malloc perturbation of 213099f
+     - route stage from C14's global route, 7 threads, side by side
+     - +0.100
+     - 0
+     - +0.079
+     - 
+     - 0
+     - 4,295,545 top
+     - ``6_route.odb`` byte for byte the same as C13's in both (one MD5 sum); 277,723 guides after the first ECO round; four ECO rounds; 2,785 and 2,767 s (Repeat runs C13 and C14)
+   * - K9
+     - caf_top
+     - as K7
+     - as K7, beside C15
+     - +0.100
+     - 0
+     - +0.079
+     - 
+     - 0
+     - 4,295,545 top
+     - the same route database as C13, K7 and K8; 2,996 s (Repeat runs C13 and C14)
+   * - K10
+     - caf_part
+     - 0c1adbf, with the malloc perturbation of 213099f
+     - route stage from C14's global route, 4 threads, beside C15
+     - +0.123
+     - 0
+     - +0.080
+     - 
+     - 0
+     - 519,219 part
+     - ``6_route.odb`` byte for byte the same as C12's to C15's, which ran without the perturbation; 1,642 s (Repeat runs C13 and C14)
+   * - C15
+     - both
+     - 213099f
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone, 2 h 22 min beside K9, K10 and other runs; the top's route stage, with glibc's malloc perturbation, wrote C13's route database byte for byte, and the GDS of both levels equals C13's (``strmcmp``); recorded figures the same as C12's; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30, the same five survivors; 101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.085 ns, hold +0.030 ns; skew 0.504 ns slow, 0.217 ns fast; tap spread 0.010 ns; every own check passes, the stricter antenna deck (no gate over 200) and ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.5 (Repeat runs C13 and C14)
 
 Records
 -------

@@ -9,11 +9,11 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top routed, run C14](runs/caf_top_6_final.png)
+![caf_top routed, run C15](runs/caf_top_6_final.png)
 
-**Release 1.4** carries the figures of run C14: one
+**Release 1.5** carries the figures of run C15: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-4f29068, with `build/` linked to an empty folder. It took 2 h 12 min, beside
+213099f, with `build/` linked to an empty folder. It took 2 h 22 min, beside
 other runs on the machine. caf_part ends in SIGNOFF PASS, and again with
 `signoff run --release`. **caf_top is not signed off.** It ends in SIGNOFF
 OPEN, because its mutant check catches 25 of 30 (bar 85%). Every other check
@@ -24,19 +24,23 @@ lift. The pending row is therefore marked as a limit of the tool, and the own
 check `make survivors` stands in for the proofs. It shows every output port
 tracing the same as in the unmutated design, in all twelve bench runs, and
 that each mutation acts in at least one of them. Every own check passed in
-C14. The commit is tagged `release-1.4`. Later commits change only the
+C15. The commit is tagged `release-1.5`. Later commits change only the
 records and the documents.
 
-Release 1.4 differs from release 1.3 in the testbench and the own checks
-alone (RTL, constraints and flow are unchanged). The ties run adds a search
-of equal non-zero powers, ordered by the tie rule alone. `make survivors`
-counts where each mutation acts, and `make antenna-strict` takes absolute
-paths. Run C13, of 5b79355, gave the same recorded figures and the same
-GDS at both levels as C12.
+Release 1.5 differs from release 1.4 in one flow setting: the top's route
+stage runs with glibc's malloc perturbation, so that the stage repeats
+exactly (see below). RTL, constraints, testbench and the partition's flow
+are unchanged. C15's GDS equals C13's at both levels (`strmcmp`), and so do
+its figures; the top's layout differs from release 1.4's after the first ECO
+round of the route stage.
+
+Release 1.4 (tag `release-1.4`, 4f29068, run C14) added the ties run's
+search of equal non-zero powers and the reach count of `make survivors`, and
+made `make antenna-strict` take absolute paths. Run C13, of 5b79355, gave
+the same recorded figures and the same GDS at both levels as C12.
 
 Release 1.3 (tag `release-1.3`, 76f291c, run C12) has the same partition
-layout. Its top equals C13's and differs from C14's only after the first ECO
-round of the route stage (see below). Its own `make antenna-strict` wrote no
+layout. Its top equals C13's and C15's. Its own `make antenna-strict` wrote no
 report inside `make signoff`, because the antenna deck took the relative
 report path from the layout's folder.
 Release 1.3 differed from release 1.2 in the flow and the own checks alone:
@@ -50,7 +54,7 @@ nets on TopMetal1. Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed
 one partition budget by 0.025 ns, and the stricter antenna deck found 14
 gates over 220 in its GDS. Release 1.0 (tag `release-1.0`, c5d46cb, run C5)
 has a hand-over fault in its RTL that `make handover` shows: a start that
-waits for a completion can lose the new search's done. Use release 1.4.
+waits for a completion can lose the new search's done. Use release 1.5.
 
 The RTL is frozen. The RTL changes since freeze and their reasons are in the
 plan (RTL changes after freeze). The run records are in runs/, and the
@@ -59,32 +63,32 @@ cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C14 |
-| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C14 |
-| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C14 |
-| Core clock, caf_top | 7.5 ns | setup +0.271 ns, hold +0.062 ns at sign-off (Liberty views of the partition) | C14 |
-| Electrical limits | kit limits | every pin within its limits at both levels | C14 |
-| Flat timing across both levels | setup and hold met | setup +0.072 ns (slow, func), hold +0.034 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C14, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | 0.505 ns slow, 0.218 ns fast (runs/clock_tree.rst) | C14, `make flat-timing` |
-| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C14, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C14, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.41% partition, 1.36% top | C14, `make level-reports` |
-| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C14, `make budgets` |
-| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,013 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C14, `make layers-final` |
-| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C14, `make antenna-strict` |
-| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C14 sign-off |
-| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C14 sign-off |
+| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C15 |
+| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C15 |
+| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C15 |
+| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C15 |
+| Electrical limits | kit limits | every pin within its limits at both levels | C15 |
+| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C15, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C15, `make flat-timing` |
+| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C15, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C15, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C15, `make level-reports` |
+| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C15, `make budgets` |
+| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C15, `make layers-final` |
+| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C15, `make antenna-strict` |
+| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C15 sign-off |
+| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C15 sign-off |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C14 |
-| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,308 placed without fill | C14 |
-| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C14, `make level-reports` |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C14, `make scan-flush` |
-| Four-state reset | outputs known after reset | 2,750 checks pass | C14, `make ci-reset` |
-| Start meeting a completion | done and irq before the next request | passes | C14, `make handover` |
-| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C14 |
-| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C14, `make survivors` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C14 |
+| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C15 |
+| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C15 |
+| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C15, `make level-reports` |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C15, `make scan-flush` |
+| Four-state reset | outputs known after reset | 2,750 checks pass | C15, `make ci-reset` |
+| Start meeting a completion | done and irq before the next request | passes | C15, `make handover` |
+| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C15 |
+| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C15, `make survivors` |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C15 |
 
 ## Closed and open
 
@@ -95,11 +99,11 @@ Closed:
   at zero and at equal non-zero powers. The interface note gives the outcome
   wherever requests meet, each with a bench check where the bench can see it.
   The hand-over of a completion to a waiting start behaves as the interface
-  note states (`make handover` passes in C14).
-- caf_part: SIGNOFF PASS in C14, from one clean checkout, and with the
+  note states (`make handover` passes in C15).
+- caf_part: SIGNOFF PASS in C15, from one clean checkout, and with the
   release bars. Figures are in runs/signoff.csv.
-- caf_top: every sign-off check but the mutant bar passes in C14.
-- Own checks in C14: flat timing at both corners and in both modes, skew, tap
+- caf_top: every sign-off check but the mutant bar passes in C15.
+- Own checks in C15: flat timing at both corners and in both modes, skew, tap
   spread, insertion delay, hold-buffer share, scan flush, four-state reset,
   the hand-over run, the partition budgets, the floorplan checks, the
   routing layers, the stricter antenna deck and the survivor traces.
@@ -108,15 +112,15 @@ Closed:
   electrical misses by cause", Only the H on the clock layers; first passed
   in C10).
 - Antennas at the partition edges: a top diode beside each partition input
-  pin; the stricter antenna deck finds no gate over 200 in C14's GDS.
+  pin; the stricter antenna deck finds no gate over 200 in C15's GDS.
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan, resets and known limits. `make handoff` ran on C14's
+  modes, scan, resets and known limits. `make handoff` ran on C15's
   databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance) and `make excerpts` (runs/flat_timing.rst, runs/clock_tree.rst),
-  both from C14.
+  both from C15.
 
 Open, in signoff/pending with its figure:
 - caf_top:mutants:all: 25 of 30 mutants caught (83.3%, bar 85%). The
@@ -124,27 +128,37 @@ Open, in signoff/pending with its figure:
   value in any sequence that the interface allows, and `make survivors`
   shows the same traces at every output, with each mutation acting in at
   least one run. Sign-off's proofs of the five stop at a fixed 20 s CPU
-  limit whatever the patience (runs M1, M2, M5), so the row's
+  limit whatever the patience (runs M1, M2, M5, C15), so the row's
   reason starts with "tool:". This keeps caf_top at SIGNOFF OPEN.
 
-Margins: the thinnest in C14 are flat hold at fast (+0.034 ns), the
+Margins: the thinnest in C15 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
-top's hold at sign-off (+0.062 ns) and flat setup (+0.072 ns). The top's route stage times `s_axis_*` 0.2 ns
-tighter than the hand-off constraints (doc/integration.rst, Pins); without
+top's hold at sign-off (+0.058 ns) and flat setup (+0.085 ns). The top's
+route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints (doc/integration.rst, Pins); without
 that margin C9 and C10 missed flat setup on `s_axis_tvalid` by 0.096 and
 0.107 ns, and C9 missed the top's sign-off setup by 0.002 ns.
 
 The top's detailed-route stage ended once, in trial L1, with a segmentation
 fault in the global router's `endIncremental` after it had written its
-database and picture. C10, C12, C13 and C14 ran the same stage cleanly. The
-cause is not known; a repeat would stop `make signoff` at that stage.
+database and picture. C10, C12 to C15, and K7 to K9 ran the same stage
+cleanly. The cause is not known; a repeat would stop `make signoff` at that
+stage.
 
-The top's route stage does not repeat exactly at a fixed thread count. C13
-and C14 read the same global-route database, and their first ECO round made
-the same repairs, but its incremental global route gave 277,723 guides in
-C13 and 277,727 in C14. From there the two layouts differ: flat setup
-+0.085 ns in C13 and +0.072 ns in C14, the top's sign-off setup +0.264 and
-+0.271 ns. C12 and C13 gave the same GDS. The cause is not known.
+Up to release 1.4 the top's route stage did not always repeat exactly at a
+fixed thread count. From the same global-route database and the same first ECO
+edits, its incremental global route gave 277,722, 277,723 or 277,727 guides
+(runs E4, C13 and C14), and C13's and C14's layouts differ from there
+(flat setup +0.085 and +0.072 ns). The same kind of ECO repeated exactly in
+six fresh sessions (K1 to K6), where no detailed route had run before it.
+The one difference found between the two cases is the heap that the
+detailed router's threads leave behind.
+With glibc's malloc perturbation, which fills every new allocation with one
+pattern, the stage wrote C13's route database byte for byte in K7, K8 and K9
+(7 threads) and in C15 (8 threads), and the route stage now runs with it.
+This is an inference from four agreeing runs, not a fault found in the
+router's code (record "Repeat runs C13 and C14"). The partition's route
+stage, at 4 threads, gave the same database in C12 to C15 without the
+setting, and in K10 with it.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
@@ -170,7 +184,7 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
     make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
     make handoff              # hand-off views of both levels, in build/handoff
     make budgets              # partition port budgets in flat timing, each instance
-    make excerpts EXCERPT_RUN=C14 EXCERPT_COMMIT=4f29068   # runs/flat_timing.rst, runs/clock_tree.rst
+    make excerpts EXCERPT_RUN=C15 EXCERPT_COMMIT=213099f   # runs/flat_timing.rst, runs/clock_tree.rst
     make antenna-strict       # the kit's antenna deck made stricter, on the top's GDS
     make survivors            # port traces under caf_top's mutant-check survivors
     make handover             # the bench run of a start meeting a completion
