@@ -134,9 +134,10 @@ Open, in signoff/pending with its figure:
 Margins: the thinnest in C15 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
 top's hold at sign-off (+0.058 ns) and flat setup (+0.085 ns). The top's
-route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints (doc/integration.rst, Pins); without
-that margin C9 and C10 missed flat setup on `s_axis_tvalid` by 0.096 and
-0.107 ns, and C9 missed the top's sign-off setup by 0.002 ns.
+route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints
+(doc/integration.rst, Pins); without that margin C9 and C10 missed flat
+setup on `s_axis_tvalid` by 0.096 and 0.107 ns, and C9 missed the top's
+sign-off setup by 0.002 ns.
 
 The top's detailed-route stage ended once, in trial L1, with a segmentation
 fault in the global router's `endIncremental` after it had written its
