@@ -98,9 +98,14 @@ $(PART_DIR)/6_groute.odb: $(call stamp,$(PART_DIR)/5_cts.odb $(PART_FLOW)/route.
 	@$(call run,$(PART_DIR)/logs/6_groute.log,env ROUTE_STEP=global $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
 	@grep -E '^(global route|after antenna|port diodes)|GRT-0012|ANT-0002' $(PART_DIR)/logs/6_groute.log
 
-$(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl flow/extract.tcl) $(PART_SETUP)
+# The detail step runs with the same malloc perturbation as the top's. The
+# partition's route database has repeated without it (C12 to C15), and K10
+# wrote that same database with it.
+PART_ROUTE_TUNABLES := glibc.malloc.perturb=165
+$(PART_DIR)/6_route.odb: $(call stamp,$(PART_DIR)/6_groute.odb $(PART_FLOW)/route.tcl flow/extract.tcl) $(PART_SETUP) \
+		$(call value_stamp,part_route_tunables,$(PART_ROUTE_TUNABLES))
 	@echo "part-route"
-	@$(call run,$(PART_DIR)/logs/6_route.log,env ROUTE_STEP=detail THREADS=4 $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
+	@$(call run,$(PART_DIR)/logs/6_route.log,env GLIBC_TUNABLES=$(PART_ROUTE_TUNABLES) ROUTE_STEP=detail THREADS=4 $(OPENROAD) -no_init -exit $(PART_FLOW)/route.tcl)
 	@grep -E '^(detailed route|routed|timing eco)' $(PART_DIR)/logs/6_route.log
 
 # FINAL DATABASE, PARASITICS AND NETLIST
