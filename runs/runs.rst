@@ -1010,6 +1010,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,545 top
      - one ``make signoff`` from a clean clone, 2 h 22 min beside K9, K10 and other runs; the top's route stage, with glibc's malloc perturbation, wrote C13's route database byte for byte, and the GDS of both levels equals C13's (``strmcmp``); recorded figures the same as C12's; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30, the same five survivors; 101.7 mW, IR VDD 0.25%, VSS 0.359%); flat setup +0.085 ns, hold +0.030 ns; skew 0.504 ns slow, 0.217 ns fast; tap spread 0.010 ns; every own check passes, the stricter antenna deck (no gate over 200) and ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.5 (Repeat runs C13 and C14)
+   * - C16
+     - both
+     - 59beb1f
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone, 2 h 31 min beside C17; both route stages with glibc's malloc perturbation; route databases of both levels byte for byte those of C15 (partition also C12 to C14 and K10, top also C13 and K7 to K9), GDS of both levels equal to C15's (``strmcmp``), recorded figures and excerpts the same as C15's; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (25 of 30, the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log); every own check passes; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.6 (Repeat runs C13 and C14)
+   * - C17
+     - both
+     - 59beb1f
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - a second clean clone of the same commit, started 27 minutes after C16 and run beside it at 8 threads, 2 h 33 min; the same route databases as C16 at both levels, GDS equal to C16's (``strmcmp``), flat-timing, level and budget reports byte for byte the same, sign-off's reports the same but for paths, times and the GDS files' hashes (their date stamps), and every line that the run printed the same but for times; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (Repeat runs C13 and C14)
 
 Records
 -------

@@ -9,30 +9,31 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top routed, run C15](runs/caf_top_6_final.png)
+![caf_top routed, run C16](runs/caf_top_6_final.png)
 
-**Release 1.5** carries the figures of run C15: one
+**Release 1.6** carries the figures of run C16: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-213099f, with `build/` linked to an empty folder. It took 2 h 22 min, beside
-other runs on the machine. caf_part ends in SIGNOFF PASS, and again with
-`signoff run --release`. **caf_top is not signed off.** It ends in SIGNOFF
-OPEN, because its mutant check catches 25 of 30 (bar 85%). Every other check
-passes, and `--release` fails on that open item alone. Sign-off would replace
-a survivor that changes no output once its proof ends, but each of the five
-proofs stops at a fixed CPU limit that the configuration's patience does not
-lift. The pending row is therefore marked as a limit of the tool, and the own
-check `make survivors` stands in for the proofs. It shows every output port
-tracing the same as in the unmutated design, in all twelve bench runs, and
-that each mutation acts in at least one of them. Every own check passed in
-C15. The commit is tagged `release-1.5`. Later commits change only the
-records and the documents.
+59beb1f, with `build/` linked to an empty folder. It took 2 h 31 min, beside
+run C17, a second clean clone of the same commit. caf_part ends in SIGNOFF
+PASS, and again with `signoff run --release`. **caf_top is not signed off.**
+It ends in SIGNOFF OPEN, because its mutant check catches 25 of 30 (bar
+85%). Every other check passes, and `--release` fails on that open item
+alone. Sign-off would replace a survivor that changes no output once its
+proof ends, but each of the five proofs stops at a fixed CPU limit that the
+configuration's patience does not lift. The pending row is therefore marked
+as a limit of the tool, and the own check `make survivors` stands in for the
+proofs. It shows every output port tracing the same as in the unmutated
+design, in all twelve bench runs, and that each mutation acts in at least
+one of them. Every own check passed in C16. The commit is tagged
+`release-1.6`. Later commits change only the records and the documents.
 
-Release 1.5 differs from release 1.4 in one flow setting: the top's route
-stage runs with glibc's malloc perturbation, so that the stage repeats
-exactly (see below). RTL, constraints, testbench and the partition's flow
-are unchanged. C15's GDS equals C13's at both levels (`strmcmp`), and so do
-its figures; the top's layout differs from release 1.4's after the first ECO
-round of the route stage.
+Release 1.6 differs from release 1.5 (tag `release-1.5`, 213099f, run C15)
+in one flow setting: the partition's route stage now runs with the same
+malloc perturbation as the top's. RTL, constraints, testbench and the rest
+of the flow are unchanged. C16 and C17 wrote C15's route databases at both
+levels byte for byte, their GDS equals C15's (`strmcmp`), and so do their
+figures. Release 1.5 had added the perturbation to the top's route stage,
+and its GDS equals C13's.
 
 Release 1.4 (tag `release-1.4`, 4f29068, run C14) added the ties run's
 search of equal non-zero powers and the reach count of `make survivors`, and
@@ -63,32 +64,32 @@ cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C15 |
-| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C15 |
-| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C15 |
-| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C15 |
-| Electrical limits | kit limits | every pin within its limits at both levels | C15 |
-| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C15, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C15, `make flat-timing` |
-| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C15, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C15, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C15, `make level-reports` |
-| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C15, `make budgets` |
-| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C15, `make layers-final` |
-| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C15, `make antenna-strict` |
-| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C15 sign-off |
-| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C15 sign-off |
+| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C16 |
+| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C16 |
+| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C16 |
+| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C16 |
+| Electrical limits | kit limits | every pin within its limits at both levels | C16 |
+| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C16, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C16, `make flat-timing` |
+| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C16, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C16, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C16, `make level-reports` |
+| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C16, `make budgets` |
+| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C16, `make layers-final` |
+| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C16, `make antenna-strict` |
+| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C16 sign-off |
+| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C16 sign-off |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C15 |
-| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C15 |
-| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C15, `make level-reports` |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C15, `make scan-flush` |
-| Four-state reset | outputs known after reset | 2,750 checks pass | C15, `make ci-reset` |
-| Start meeting a completion | done and irq before the next request | passes | C15, `make handover` |
-| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C15 |
-| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C15, `make survivors` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C15 |
+| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C16 |
+| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C16 |
+| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C16, `make level-reports` |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C16, `make scan-flush` |
+| Four-state reset | outputs known after reset | 2,750 checks pass | C16, `make ci-reset` |
+| Start meeting a completion | done and irq before the next request | passes | C16, `make handover` |
+| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C16 |
+| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C16, `make survivors` |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C16 |
 
 ## Closed and open
 
@@ -99,11 +100,11 @@ Closed:
   at zero and at equal non-zero powers. The interface note gives the outcome
   wherever requests meet, each with a bench check where the bench can see it.
   The hand-over of a completion to a waiting start behaves as the interface
-  note states (`make handover` passes in C15).
-- caf_part: SIGNOFF PASS in C15, from one clean checkout, and with the
+  note states (`make handover` passes in C16).
+- caf_part: SIGNOFF PASS in C16, from one clean checkout, and with the
   release bars. Figures are in runs/signoff.csv.
-- caf_top: every sign-off check but the mutant bar passes in C15.
-- Own checks in C15: flat timing at both corners and in both modes, skew, tap
+- caf_top: every sign-off check but the mutant bar passes in C16.
+- Own checks in C16: flat timing at both corners and in both modes, skew, tap
   spread, insertion delay, hold-buffer share, scan flush, four-state reset,
   the hand-over run, the partition budgets, the floorplan checks, the
   routing layers, the stricter antenna deck and the survivor traces.
@@ -112,15 +113,15 @@ Closed:
   electrical misses by cause", Only the H on the clock layers; first passed
   in C10).
 - Antennas at the partition edges: a top diode beside each partition input
-  pin; the stricter antenna deck finds no gate over 200 in C15's GDS.
+  pin; the stricter antenna deck finds no gate over 200 in C16's GDS.
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan, resets and known limits. `make handoff` ran on C15's
+  modes, scan, resets and known limits. `make handoff` ran on C16's
   databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance) and `make excerpts` (runs/flat_timing.rst, runs/clock_tree.rst),
-  both from C15.
+  both from C16.
 
 Open, in signoff/pending with its figure:
 - caf_top:mutants:all: 25 of 30 mutants caught (83.3%, bar 85%). The
@@ -128,10 +129,10 @@ Open, in signoff/pending with its figure:
   value in any sequence that the interface allows, and `make survivors`
   shows the same traces at every output, with each mutation acting in at
   least one run. Sign-off's proofs of the five stop at a fixed 20 s CPU
-  limit whatever the patience (runs M1, M2, M5, C15), so the row's
+  limit whatever the patience (runs M1, M2, M5, C15 to C17), so the row's
   reason starts with "tool:". This keeps caf_top at SIGNOFF OPEN.
 
-Margins: the thinnest in C15 are flat hold at fast (+0.030 ns), the
+Margins: the thinnest in C16 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
 top's hold at sign-off (+0.058 ns) and flat setup (+0.085 ns). The top's
 route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints
@@ -141,7 +142,7 @@ sign-off setup by 0.002 ns.
 
 The top's detailed-route stage ended once, in trial L1, with a segmentation
 fault in the global router's `endIncremental` after it had written its
-database and picture. C10, C12 to C15, and K7 to K9 ran the same stage
+database and picture. C10, C12 to C17, and K7 to K9 ran the same stage
 cleanly. The cause is not known; a repeat would stop `make signoff` at that
 stage.
 
@@ -155,11 +156,13 @@ The one difference found between the two cases is the heap that the
 detailed router's threads leave behind.
 With glibc's malloc perturbation, which fills every new allocation with one
 pattern, the stage wrote C13's route database byte for byte in K7, K8 and K9
-(7 threads) and in C15 (8 threads), and the route stage now runs with it.
-This is an inference from four agreeing runs, not a fault found in the
-router's code (record "Repeat runs C13 and C14"). The partition's route
+(7 threads) and in C15, C16 and C17 (8 threads), and the route stage now runs
+with it. This is an inference from six agreeing runs, not a fault found in
+the router's code (record "Repeat runs C13 and C14"). The partition's route
 stage, at 4 threads, gave the same database in C12 to C15 without the
-setting, and in K10 with it.
+setting and in K10, C16 and C17 with it, and now runs with it too. C16 and
+C17, two clean clones of one commit run side by side, printed the same lines
+but for times and wrote the same GDS at both levels.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
@@ -185,7 +188,7 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
     make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
     make handoff              # hand-off views of both levels, in build/handoff
     make budgets              # partition port budgets in flat timing, each instance
-    make excerpts EXCERPT_RUN=C15 EXCERPT_COMMIT=213099f   # runs/flat_timing.rst, runs/clock_tree.rst
+    make excerpts EXCERPT_RUN=C16 EXCERPT_COMMIT=59beb1f   # runs/flat_timing.rst, runs/clock_tree.rst
     make antenna-strict       # the kit's antenna deck made stricter, on the top's GDS
     make survivors            # port traces under caf_top's mutant-check survivors
     make handover             # the bench run of a start meeting a completion
