@@ -373,10 +373,10 @@ checkout of 59beb1f), which carries release 1.6.
   Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
   has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
   has the top's own clock nets on TopMetal1. Release 1.3 (76f291c) and
-  release 1.5 (213099f) have release 1.6's layout at both levels. Release 1.4 (4f29068) has the same
-  RTL, constraints and partition, with a top layout that differs after the
-  first ECO round of the route stage, which up to release 1.4 did not always
-  repeat exactly.
+  release 1.5 (213099f) have release 1.6's layout at both levels. Release
+  1.4 (4f29068) has the same RTL, constraints and partition, with a top
+  layout that differs after the first ECO round of the route stage, which up
+  to release 1.4 did not always repeat exactly.
 
 Sign-off did not cover the following:
 

@@ -55,7 +55,7 @@ nets on TopMetal1. Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed
 one partition budget by 0.025 ns, and the stricter antenna deck found 14
 gates over 220 in its GDS. Release 1.0 (tag `release-1.0`, c5d46cb, run C5)
 has a hand-over fault in its RTL that `make handover` shows: a start that
-waits for a completion can lose the new search's done. Use release 1.5.
+waits for a completion can lose the new search's done. Use release 1.6.
 
 The RTL is frozen. The RTL changes since freeze and their reasons are in the
 plan (RTL changes after freeze). The run records are in runs/, and the
