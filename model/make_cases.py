@@ -225,6 +225,32 @@ def cases():
         "correlated": [(narrowband(rng, 600, 2, 0.0, 96), 1.0, bulk + 16 * 9 + 2)],
         "noise": [(white(rng, 20), white(rng, 20))],
     })
+
+    # Only partition 3 searched, with two peaks of different strength away from
+    # the first cluster, so that its list is not filled in the order of arrival.
+    rng = np.random.default_rng(1909)
+    bulk = 350
+    table.append({
+        "name": "part3",
+        "search": model.Search(bulk_delay=bulk, mask=0x8008, lag_start=0, lag_stride=model.LANES, dwell=1,
+                               warmup=2, levels=1, requant=5),
+        "setup_pair": 30, "first_gap": 210, "gaps": [],
+        "correlated": [(narrowband(rng, 150, 3, 0.02, 96), 1.0, bulk + 16 * 31 + 5),
+                       (narrowband(rng, 170, 15, -0.02, 96), 0.8 * np.exp(1.3j), bulk + 16 * 20 + 2)],
+        "noise": [(white(rng, 60), white(rng, 60))],
+    })
+
+    # Zero powers with the lowest enabled subband in each partition in turn. From
+    # partition 1 on, the other enabled subband belongs to the partition
+    # upstream in the chain, and loses the tie on its higher subband.
+    for part, mask in enumerate([0x0001, 0x0012, 0x0024, 0x0048]):
+        table.append({
+            "name": "zero_part%d" % part,
+            "search": model.Search(bulk_delay=-37, mask=mask, lag_start=0, lag_stride=model.LANES, dwell=1,
+                                   warmup=2, levels=1, requant=0),
+            "setup_pair": 40, "first_gap": 216, "gaps": [],
+            "correlated": [], "noise": [],
+        })
     return table
 
 
@@ -298,6 +324,16 @@ def main():
         if name == "ties":
             lowest = sorted(lag for _, _, lag in model.grid_lags(search))[:model.LIST_LENGTH]
             assert merged == [(True, 1, lag, 0) for lag in lowest]
+
+        if name == "part3":
+            assert all(entry[0] and entry[1] in (3, 15) for entry in merged), "part3 list leaves partition 3"
+            assert {entry[1] for entry in merged} == {3, 15}, "part3 list lacks a subband"
+            assert merged != sorted(merged, key=lambda entry: entry[1:3]), "part3 list in the order of arrival"
+            assert min(entry[2] for entry in merged) >= model.LANES, "part3 peak on the first cluster"
+        if name.startswith("zero_part"):
+            lowest = min(subband for subband in range(16) if search.mask >> subband & 1)
+            assert lowest % model.PARTITIONS == int(name[-1]), name
+            assert merged == [(True, lowest, lag, 0) for lag in range(model.LIST_LENGTH)], name
 
         if name == "equal_power":
             powers = {power for (subband, _), power in run["levels"][0]["cells"].items() if search.mask >> subband & 1}

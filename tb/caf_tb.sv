@@ -1168,15 +1168,22 @@ module caf_tb;
   endtask
 
   // Equal powers at zero, then equal non-zero powers within one partition,
-  // where the tie rule alone orders its list.
+  // where the tie rule alone orders its list, then zero powers led by each
+  // partition in turn.
   task automatic test_ties();
     int s;
+    string zero_cases [4] = '{"zero_part0", "zero_part1", "zero_part2", "zero_part3"};
     test_completion_clear();
     if (case_choice != "") return;
     m_ready_mode = 0;
     load_case(1, "equal_power");
     run_case(1, 1'b0, s);
     check_completion(1);
+    foreach (zero_cases[i]) begin
+      load_case(i % SLOTS, zero_cases[i]);
+      run_case(i % SLOTS, 1'b0, s);
+      check_completion(i % SLOTS);
+    end
   endtask
 
   // STATUS read in every cycle while the completion arrives. Busy falls on
@@ -1488,11 +1495,17 @@ module caf_tb;
         #120;
         ahb_acquire();
         ahb_push(1'b1, REG_MASK, 32'h0000_5A5A);
+        ahb_push(1'b0, REG_CTRL, 32'h0);
+        ahb_push(1'b1, REG_CTRL, 32'h1, 3'd0);
+        ahb_push(1'b1, REG_CTRL, 32'h1, 3'd2, 2'b00);
         ahb_push(1'b1, REG_CTRL, 32'h1);
         ahb_execute();
         if (ahb_ops[0].error) fail("ERROR response to a MASK write while rst_n is low");
         else shadow_write(REG_MASK, 32'h0000_5A5A);
-        if (!ahb_ops[1].error) fail("CTRL start while rst_n is low answered OKAY");
+        if (ahb_ops[1].error) fail("ERROR response to a CTRL read while rst_n is low");
+        if (ahb_ops[2].error) fail("ERROR response to a CTRL byte write while rst_n is low");
+        if (ahb_ops[3].error) fail("ERROR response to an IDLE transfer to CTRL while rst_n is low");
+        if (!ahb_ops[4].error) fail("CTRL start while rst_n is low answered OKAY");
         ahb_release();
       end
     join
@@ -2118,7 +2131,7 @@ module caf_tb;
       "workload":     test_workload();
       "grid":         test_grid();
       "mask": begin
-        if (case_choice == "") test_case_sequence('{"mask", "part0", "strong"});
+        if (case_choice == "") test_case_sequence('{"mask", "part0", "strong", "part3"});
         else test_single_case("mask");
       end
       "ties":         test_ties();
