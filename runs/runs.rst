@@ -1032,6 +1032,94 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,545 top
      - a second clean clone of the same commit, started 27 minutes after C16 and run beside it at 8 threads, 2 h 33 min; the same route databases as C16 at both levels, GDS equal to C16's (``strmcmp``), flat-timing, level and budget reports byte for byte the same, sign-off's reports the same but for paths, times and the GDS files' hashes (their date stamps), and every line that the run printed the same but for times; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only (Repeat runs C13 and C14)
+   * - C18
+     - both
+     - 6b45c42
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone in a new session, 2 h 43 min beside C19 and the review draws; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes (Repeat runs C13 and C14)
+   * - C19
+     - both
+     - 60d3b10
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone with the testbench of the review draws, 2 h 44 min beside C18; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; bench, gate-level runs and coverage pass at both levels (coverage as before); mutants: caf_part 29 of 30 and 18 of 20, caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20``; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.7 (Review draws of the mutant check)
+   * - Y1
+     - caf_top
+     - 59beb1f (C16's clone), sign-off 1.6d
+     - sign-off's mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a repeat of the pending row's proofs in a new session: 25 of 30 caught, the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log; 218 s at 8 cores
+   * - Y2
+     - both
+     - 59beb1f (C16's clone)
+     - review draws of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``--seed`` 1, 2 and 3 at caf_top: 24, 25 and 25 of 30 caught; ``--seed`` 1 and 2 at caf_part: 27 and 29 of 30; three survivors showed sequences that the testbench did not play (Review draws of the mutant check)
+   * - Y3
+     - caf_top
+     - 60d3b10
+     - sign-off's design and bench checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the testbench with the cases ``part3`` and ``zero_part0`` to ``zero_part3`` and the new transfers of the core reset run: every run passes on the RTL; a first attempt before the cases were written into tests/cases failed the mask and ties runs on the missing files
+   * - Y4
+     - caf_top
+     - 60d3b10
+     - review draws and the sign-off draw of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``--seed`` 1: 25 of 30 (mutant 3 caught by the ties run); ``--seed`` 2: 26 of 30 (mutant 20 caught by the mask run, the ``refuse_error`` control mutant by the core reset run); sign-off draw: 25 of 30, the same five survivors; the inversion of the FFT serializer's ``hold_last`` assignment, made by hand in a scratch copy, fails the workload run with 12 errors (Review draws of the mutant check)
+   * - Y5
+     - caf_top
+     - 60d3b10, C16's netlists
+     - sign-off's bench, gate-level and coverage checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every bench and gate-level run passes (24 of 24 gate-level items); coverage 99.6% of lines and 98.7% of branches, as before
+   * - Y6
+     - both
+     - 60d3b10
+     - review draws of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``--seed`` 3 at caf_top: 25 of 30, as in Y2; ``--seed`` 1 and 2 at caf_part: 28 and 29 of 30 (mutant 10 of seed 1, the merge's tie test, now caught by the ties run) (Review draws of the mutant check)
 
 Records
 -------
