@@ -14,8 +14,9 @@ SRAMs in all, and the AHB-Lite control registers.
 **Release 1.7** carries the figures of run C19: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
 60d3b10, with `build/` linked to an empty folder. It took 2 h 44 min, beside
-run C18, a clean clone of release 1.6's documents. caf_part ends in SIGNOFF
-PASS, and again with `signoff run --release`. **caf_top is not signed off.**
+run C18, a clean clone of 6b45c42 with release 1.6's testbench, which
+wrote C16's route databases again. caf_part ends in SIGNOFF PASS, and
+again with `signoff run --release`. **caf_top is not signed off.**
 It ends in SIGNOFF OPEN, because its mutant check catches 25 of 30 (bar
 85%). Every other check passes, and `--release` fails on that open item
 alone. Sign-off would replace a survivor that changes no output once its
@@ -149,9 +150,8 @@ The other survivors of the review draws were read against the RTL, not
 traced. For three control mutants at caf_part (the A write buffer's count
 without reset, the B write buffer's count rising when a push meets a pop,
 and the merge's upstream shift held on), why no run shows them was not
-worked out (record
-"Top setup and electrical misses by cause", Review draws of the mutant
-check).
+worked out (record "Top setup and electrical misses by cause", Review
+draws of the mutant check).
 
 Margins: the thinnest in C19 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
