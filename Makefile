@@ -83,7 +83,7 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover antenna-strict survivors
+.PHONY: floorplan-final layers-final handover antenna-strict survivors survivors-review
 signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final \
 	antenna-strict survivors
 
@@ -110,3 +110,8 @@ handover:
 SURVIVOR_JOBS ?= 6
 survivors:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh
+
+# The same comparison for survivors of review draws (--seed) that change no
+# port value by reading, kept out of the sign-off run.
+survivors-review:
+	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh b_writes_meet merge_shift fft_hold_last

@@ -1487,6 +1487,12 @@ module caf_tb;
     wait_search_done(fresh);
     check_completion(0);
 
+    // abandon a search at every fourth clk edge of one subband sample period
+    // (80 cycles) in the middle of its last dwell segment, where the
+    // partitions take samples of A and B into their memories; each abandoned
+    // search is followed by a checked search from its first pair
+    reset_across_sample_period();
+
     // a start while the crossing is cleared gets the ERROR response and reason 8
     random_delay(20.0);
     fork
@@ -1529,6 +1535,50 @@ module caf_tb;
     write_case_parameters(0);
     for (int edge_number = 0; edge_number <= 4; edge_number++) start_near_rst_n(1'b0, edge_number);
     for (int edge_number = 1; edge_number <= 4; edge_number++) start_near_rst_n(1'b1, edge_number);
+  endtask
+
+  // Twenty rst_n pulses, 4 clk cycles apart in the phase of the stream, so
+  // that one of them falls in every span of 4 or more cycles that repeats
+  // each subband sample period, 256 pairs before the last pair of the last
+  // dwell. Each pulse abandons a search of slot 0, and checked searches of
+  // slot 0 and then slot 1 follow it. The two cases have the same warm-up
+  // and dwell and other samples, so that each checked search of slot 0
+  // follows a complete search of other samples in the same segment of its
+  // window, and a sample kept from that search changes the result.
+  task automatic reset_across_sample_period();
+    int s;
+    int fresh;
+    int cut;
+    load_case(1, "ties");
+    if (setup_value(0, REG_DWELL) != setup_value(1, REG_DWELL)) abort_run("the sample period sweep needs two cases with one warm-up and dwell");
+    cut = case_last_pair[0][case_levels[0] - 1] - 256;
+    if (cut <= case_setup_pair[0]) abort_run("the last dwell of the case is too short for the sample period sweep");
+    for (int phase = 0; phase < 20; phase++) begin
+      extend_deadline(real'(cut + case_pairs[0] + case_pairs[1]) * 5.0 * clk_period * 1.5);
+      s = expect_search(0, 1'b1);
+      player_index = 0;
+      fork
+        play_stream(0, s, 0, case_pairs[0] - 1, 1'b1, 1'b1, 1'b0);
+      join_none
+      while (player_index < cut) @(posedge clk);
+      repeat (4 * phase) @(posedge clk);
+      #(CLK_DRIVE);
+      setup_hold = 1'b1;
+      pulse_rst_n(RST_N_MIN, 1'b1, 1'b1);
+      fresh = expect_search(0, 1'b1);
+      fork
+        play_stream(0, fresh, 0, case_pairs[0] - 1, 1'b1, 1'b1, 1'b1);
+        begin
+          wait_crossing_clear();
+          setup_hold = 1'b0;
+        end
+      join
+      wait_search_done(fresh);
+      check_completion(0);
+      run_case(1, 1'b1, s);
+      check_completion(1);
+    end
+    $display("%0d rst_n pulses across one subband sample period of the last dwell", 20);
   endtask
 
   // One start whose address phase ends on the given hclk edge after an edge

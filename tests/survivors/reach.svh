@@ -8,6 +8,10 @@ int reach_18;
 int reach_23;
 int reach_30;
 int reach_control;
+int reach_a_writes_reset;
+int reach_b_writes_meet;
+int reach_merge_shift;
+int reach_fft_hold_last;
 
 initial begin
   reach_4 = 0;
@@ -16,6 +20,10 @@ initial begin
   reach_23 = 0;
   reach_30 = 0;
   reach_control = 0;
+  reach_a_writes_reset = 0;
+  reach_b_writes_meet = 0;
+  reach_merge_shift = 0;
+  reach_fft_hold_last = 0;
 end
 
 // Power inequality of u_part3's tie test against list entry 5, as written
@@ -53,6 +61,36 @@ always @(posedge bench.hclk) begin
       && bench.dut.u_cross_hclk.done_seen === 1'b1 && bench.dut.u_cross_hclk.done_acknowledge === 1'b1) reach_18++;
 end
 
+// REVIEW-DRAW SURVIVORS, in every partition
+// a_writes_reset: rst_n falls while an A write buffer holds a sample.
+// b_writes_meet: a push meets a pop in a B write buffer.
+// merge_shift: the upstream validity register is clocked without a shift,
+// and a shift in of 0 would change it.
+`define REACH_PART(P) \
+always @(negedge bench.dut.P.rst_n) begin \
+  if (bench.dut.P.u_a_writes.count !== 3'd0) reach_a_writes_reset++; \
+end \
+always @(posedge bench.clk) begin \
+  if (bench.dut.P.rst_n === 1'b1 && bench.dut.P.u_b_writes.accept === 1'b1 \
+      && bench.dut.P.u_b_writes.pop === 1'b1) reach_b_writes_meet++; \
+  if (bench.dut.P.u_merge.rst_n === 1'b1 && (bench.dut.P.u_merge.link_valid || bench.dut.P.u_merge.active) === 1'b1 \
+      && !(bench.dut.P.u_merge.active === 1'b1 && bench.dut.P.u_merge.beat == 3'd7) \
+      && bench.dut.P.u_merge.upstream_shift === 1'b0 \
+      && {1'b0, bench.dut.P.u_merge.upstream_valid[7:1]} !== bench.dut.P.u_merge.upstream_valid) reach_merge_shift++; \
+end
+`REACH_PART(u_part0)
+`REACH_PART(u_part1)
+`REACH_PART(u_part2)
+`REACH_PART(u_part3)
+`undef REACH_PART
+
+// fft_hold_last: the serializer runs on a held hold_last, which the mutation
+// inverts in every such cycle.
+always @(posedge bench.clk) begin
+  if (bench.dut.u_fft.rst_n === 1'b1 && bench.dut.u_fft.serial_active === 1'b1
+      && bench.dut.u_fft.group_ready === 1'b0) reach_fft_hold_last++;
+end
+
 final begin
   int reach_file;
   string prefix;
@@ -65,5 +103,9 @@ final begin
   $fdisplay(reach_file, "23 %0d", reach_23);
   $fdisplay(reach_file, "30 %0d", reach_30);
   $fdisplay(reach_file, "control %0d", reach_control);
+  $fdisplay(reach_file, "a_writes_reset %0d", reach_a_writes_reset);
+  $fdisplay(reach_file, "b_writes_meet %0d", reach_b_writes_meet);
+  $fdisplay(reach_file, "merge_shift %0d", reach_merge_shift);
+  $fdisplay(reach_file, "fft_hold_last %0d", reach_fft_hold_last);
   $fclose(reach_file);
 end

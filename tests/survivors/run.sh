@@ -20,6 +20,10 @@ declare -A CHANGE=(
   [23]="rtl/caf_sram_64x64.sv:15: u_filter.u_history.write stuck at 0 in '~write'"
   [30]="rtl/top_capture.sv:15: u_capture.pair_valid is never reset"
   [control]="rtl/part_merge.sv:68: u_part1.u_merge.own_ready inverted in 'own_ready <= 1'b1;'"
+  [a_writes_reset]="rtl/part_write_buffer.sv:32: u_a_writes.count is never reset, in every partition (caf_part --seed 1, control 112)"
+  [b_writes_meet]="rtl/part_write_buffer.sv:44: u_b_writes.pop stuck at 0 in '!pop', in the logic of u_b_writes.count, in every partition (caf_part --seed 2, control 100)"
+  [merge_shift]="rtl/part_merge.sv:108: u_merge.upstream_shift stuck at 1 as the condition of the upstream_valid shift, in every partition (caf_part --seed 2, control 101)"
+  [fft_hold_last]="rtl/top_fft.sv:226: the value after 'end else if (group_ready) begin' inverted, in the logic of u_fft.hold_last (caf_top --seed 2, control 103)"
 )
 
 [ $# -gt 0 ] || set -- 4 11 18 23 30
