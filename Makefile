@@ -114,4 +114,4 @@ survivors:
 # The same comparison for survivors of review draws (--seed) that change no
 # port value by reading, kept out of the sign-off run.
 survivors-review:
-	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh b_writes_meet merge_shift fft_hold_last
+	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh a_writes_reset b_writes_meet merge_shift fft_hold_last

@@ -62,7 +62,8 @@ always @(posedge bench.hclk) begin
 end
 
 // REVIEW-DRAW SURVIVORS, in every partition
-// a_writes_reset: rst_n falls while an A write buffer holds a sample.
+// a_writes_reset: rst_n falls while an A write buffer holds a sample, which
+// the design clears and the mutation drains in reset.
 // b_writes_meet: a push meets a pop in a B write buffer.
 // merge_shift: the upstream validity register is clocked without a shift,
 // and a shift in of 0 would change it.
