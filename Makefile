@@ -112,6 +112,9 @@ survivors:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh
 
 # The same comparison for survivors of review draws (--seed) that change no
-# port value by reading, kept out of the sign-off run.
+# port value by reading, kept out of the sign-off run. The mutations
+# pass_last_load and pass_lag_load are defined too, but no bench run reaches
+# them, so the script fails on them by its own rule.
 survivors-review:
-	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh a_writes_reset b_writes_meet merge_shift fft_hold_last
+	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh a_writes_reset b_writes_meet merge_shift fft_hold_last \
+	  power_sorted hold_real_top

@@ -12,6 +12,10 @@ int reach_a_writes_reset;
 int reach_b_writes_meet;
 int reach_merge_shift;
 int reach_fft_hold_last;
+int reach_power_sorted;
+int reach_hold_real_top;
+int reach_pass_last_load;
+int reach_pass_lag_load;
 
 initial begin
   reach_4 = 0;
@@ -24,6 +28,10 @@ initial begin
   reach_b_writes_meet = 0;
   reach_merge_shift = 0;
   reach_fft_hold_last = 0;
+  reach_power_sorted = 0;
+  reach_hold_real_top = 0;
+  reach_pass_last_load = 0;
+  reach_pass_lag_load = 0;
 end
 
 // Power inequality of u_part3's tie test against list entry 5, as written
@@ -67,6 +75,11 @@ end
 // b_writes_meet: a push meets a pop in a B write buffer.
 // merge_shift: the upstream validity register is clocked without a shift,
 // and a shift in of 0 would change it.
+// power_sorted: a cell starts from a hold of a segment other than the last,
+// of an enabled subband.
+// hold_real_top: the top lane's held real part differs from its sum outside
+// a cluster's end, where the mutation loads it.
+// pass_last_load and pass_lag_load: a trigger outside IDLE.
 `define REACH_PART(P) \
 always @(negedge bench.dut.P.rst_n) begin \
   if (bench.dut.P.u_a_writes.count !== 3'd0) reach_a_writes_reset++; \
@@ -78,6 +91,16 @@ always @(posedge bench.clk) begin \
       && !(bench.dut.P.u_merge.active === 1'b1 && bench.dut.P.u_merge.beat == 3'd7) \
       && bench.dut.P.u_merge.upstream_shift === 1'b0 \
       && {1'b0, bench.dut.P.u_merge.upstream_valid[7:1]} !== bench.dut.P.u_merge.upstream_valid) reach_merge_shift++; \
+  if (bench.dut.P.u_power.cell_start === 1'b1 && bench.dut.P.u_power.hold_last === 1'b0 \
+      && bench.dut.P.u_power.hold_enabled === 1'b1) reach_power_sorted++; \
+  if (bench.dut.P.u_power.cluster_done === 1'b0 \
+      && bench.dut.P.u_power.sum_real[caf_pkg::LANES - 1] !== bench.dut.P.u_power.hold_real[caf_pkg::LANES - 1]) \
+    reach_hold_real_top++; \
+  if (bench.dut.P.u_sequencer.rst_n === 1'b1 && bench.dut.P.u_sequencer.trigger === 1'b1 \
+      && bench.dut.P.u_sequencer.state !== 2'd0) begin \
+    reach_pass_last_load++; \
+    reach_pass_lag_load++; \
+  end \
 end
 `REACH_PART(u_part0)
 `REACH_PART(u_part1)
@@ -108,5 +131,9 @@ final begin
   $fdisplay(reach_file, "b_writes_meet %0d", reach_b_writes_meet);
   $fdisplay(reach_file, "merge_shift %0d", reach_merge_shift);
   $fdisplay(reach_file, "fft_hold_last %0d", reach_fft_hold_last);
+  $fdisplay(reach_file, "power_sorted %0d", reach_power_sorted);
+  $fdisplay(reach_file, "hold_real_top %0d", reach_hold_real_top);
+  $fdisplay(reach_file, "pass_last_load %0d", reach_pass_last_load);
+  $fdisplay(reach_file, "pass_lag_load %0d", reach_pass_lag_load);
   $fclose(reach_file);
 end

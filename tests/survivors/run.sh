@@ -24,6 +24,10 @@ declare -A CHANGE=(
   [b_writes_meet]="rtl/part_write_buffer.sv:44: u_b_writes.pop stuck at 0 in '!pop', in the logic of u_b_writes.count, in every partition (caf_part --seed 2, control 100)"
   [merge_shift]="rtl/part_merge.sv:108: u_merge.upstream_shift stuck at 1 as the condition of the upstream_valid shift, in every partition (caf_part --seed 2, control 101)"
   [fft_hold_last]="rtl/top_fft.sv:226: the value after 'end else if (group_ready) begin' inverted, in the logic of u_fft.hold_last (caf_top --seed 2, control 103)"
+  [power_sorted]="rtl/part_power.sv:125: u_power.hold_last stuck at 1 in 'hold_last && hold_enabled', in the logic of u_power.cell_sorted, in every partition (caf_part --seed 1, mutant 16)"
+  [hold_real_top]="rtl/part_power.sv:95: u_power.cluster_done stuck at 1 as the condition of 'if (cluster_done) begin', in the logic of u_power.hold_real (the top lane's real part), in every partition (caf_part --seed 1, control 108)"
+  [pass_last_load]="rtl/part_sequencer.sv:141: the case match for 'if (trigger) begin' stuck at 1, in the logic of u_sequencer.pass_last, in every partition (caf_part --seed 1, control 92)"
+  [pass_lag_load]="rtl/part_sequencer.sv:190: 'state == IDLE' stuck at 1, in the logic of u_sequencer.pass_lag_start and the other loads under that condition, in every partition (caf_part --seed 2, control 105)"
 )
 
 [ $# -gt 0 ] || set -- 4 11 18 23 30
