@@ -1054,6 +1054,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,545 top
      - one ``make signoff`` from a clean clone with the testbench of the review draws, 2 h 44 min beside C18; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; bench, gate-level runs and coverage pass at both levels (coverage as before); mutants: caf_part 29 of 30 and 18 of 20, caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20``; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` with reach among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.7 (Review draws of the mutant check)
+   * - C20
+     - both
+     - e64abbb
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone with release 1.7's testbench, 2 h 30 min, its sign-off and own checks beside C21 and the review runs; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``); mutants: caf_part 29 of 30 and 18 of 20, caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes
+   * - C21
+     - both
+     - 4d994fc
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone with release 1.8's testbench (the sample-period sweep of the core reset run), 2 h 35 min beside C20 and the review runs; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; bench, gate-level runs and coverage pass at both levels (coverage as before); mutants: caf_part 29 of 30 and 18 of 20, caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.8 (Traced review-draw survivors)
    * - Y1
      - caf_top
      - 59beb1f (C16's clone), sign-off 1.6d
@@ -1120,6 +1142,72 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - ``--seed`` 3 at caf_top: 25 of 30, as in Y2; ``--seed`` 1 and 2 at caf_part: 28 and 29 of 30 (mutant 10 of seed 1, the merge's tie test, now caught by the ties run) (Review draws of the mutant check)
+   * - Y7
+     - both
+     - e64abbb, with the four mutations of 4d994fc
+     - port traces of four review-draw survivors (script of ``make survivors``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - testbench of release 1.7: ``a_writes_reset``, in 4d994fc's form that holds the count through reset, reached in none of the twelve runs (no ``rst_n`` pulse while an A write buffer holds a sample); ``b_writes_meet``, ``merge_shift`` and ``fft_hold_last`` trace the same in all twelve, reached in 10, 9 and 10 (Traced review-draw survivors)
+   * - Y8
+     - both
+     - e64abbb, with a first sample-period sweep
+     - port traces of ``a_writes_reset``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - twenty ``rst_n`` pulses, each followed by a checked search of ``short`` alone: the held count reached in 1 run, 4 cycles (each partition once), traces still equal, since the search before had left the same samples (Traced review-draw survivors)
+   * - Y9
+     - both
+     - 4d994fc
+     - port traces of the four review-draw survivors and of the five of the sign-off draw
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sweep with ``ties`` between: ``a_writes_reset`` in its held form fails the core reset run (candidate 4 of ``short``, power 0x183A6 against 0x19386); ``b_writes_meet``, ``merge_shift``, ``fft_hold_last`` equal in all twelve runs, reached in 10, 9 and 10; ``make survivors`` passes, the five reached as before (Traced review-draw survivors)
+   * - Y10
+     - both
+     - 4d994fc
+     - review draws of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - testbench of release 1.8: caf_top ``--seed`` 1 to 3 catch 25, 26 and 25 of 30 and 17, 15 and 19 of 20, caf_part ``--seed`` 1 and 2 catch 28 and 29 of 30 and 17 of 20 each, as in Y4 and Y6; control mutant 112 of caf_part's seed 1 (the A write buffer's count without reset) still survives, as it empties in reset (Traced review-draw survivors)
+   * - Y11
+     - both
+     - e704422
+     - port traces of ``a_writes_reset`` as sign-off's netlist gives it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the count without reset follows its next state in reset: traces equal in all twelve runs, reached in 1 run, 4 cycles (Traced review-draw survivors)
+   * - Y12
+     - both
+     - 0cdb0a8
+     - port traces of eight review-draw survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.8's testbench: ``a_writes_reset``, ``b_writes_meet``, ``merge_shift``, ``fft_hold_last``, ``power_sorted`` and ``hold_real_top`` trace the same in all twelve runs, reached in 1, 10, 9, 10, 5 and 10; ``pass_last_load`` and ``pass_lag_load`` reached in none, so the script fails on them (Traced review-draw survivors)
 
 Records
 -------
