@@ -1208,6 +1208,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - release 1.8's testbench: ``a_writes_reset``, ``b_writes_meet``, ``merge_shift``, ``fft_hold_last``, ``power_sorted`` and ``hold_real_top`` trace the same in all twelve runs, reached in 1, 10, 9, 10, 5 and 10; ``pass_last_load`` and ``pass_lag_load`` reached in none, so the script fails on them (Traced review-draw survivors)
+   * - Y13
+     - both
+     - 08ac84c
+     - ``make survivors-review``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the six mutations trace every port the same in all twelve runs, reached in 1, 10, 9, 10, 5 and 10 runs, as in Y12; SURVIVORS PASS in 1,172 s at 4 jobs beside a CI run
 
 Records
 -------

@@ -151,8 +151,9 @@ Closed:
   1.7. With release 1.8's testbench the draws catch 25, 26 and 25 of 30 at
   caf_top and 28 and 29 of 30 at caf_part, as with release 1.7's.
   Eight survivors of the draws were traced (run Y12): six trace every port
-  the same in all twelve runs (`make survivors-review`), and two need a
-  trigger outside IDLE, which no run has and the schedule rules out.
+  the same in all twelve runs (`make survivors-review` passes, run Y13),
+  and two need a trigger outside IDLE, which no run has and the schedule
+  rules out.
 
 Open, in signoff/pending with its figure:
 - caf_top:mutants:all: 25 of 30 mutants caught (83.3%, bar 85%). The
