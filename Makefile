@@ -83,7 +83,7 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover antenna-strict survivors survivors-review
+.PHONY: floorplan-final layers-final handover antenna-strict survivors survivors-review survivors-review-top
 signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final \
 	antenna-strict survivors
 
@@ -118,3 +118,15 @@ survivors:
 survivors-review:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh a_writes_reset b_writes_meet merge_shift fft_hold_last \
 	  power_sorted hold_real_top
+
+# Review-draw survivors of caf_top (--seed 1 to 3), each in its own instance
+# as sign-off's draw places it. Nine more are defined but left out, because
+# no bench run reaches them and the script fails on them by its own rule:
+# core_clear_test and core_reset_test act only with test_mode high, and
+# merge_collect, power_data_load, done_sync_reset, a_writes_slot,
+# b_writes_full, merge_lag_tie and done_acknowledge_reset need a state that
+# no run gives from the all-zero start that the script pins.
+survivors-review-top:
+	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh core_reset_select hold_final_load requant_valid_reset \
+	  filter_read_enable sequencer_cycle_reset list_final_high history_word_load core_clear_remote a_buffer_enable \
+	  window_end_armed dealer_bank_load
