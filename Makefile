@@ -126,10 +126,9 @@ survivors-review:
 # merge_collect, power_data_load, done_sync_reset, a_writes_slot,
 # b_writes_full, merge_lag_tie and done_acknowledge_reset need a state that
 # no run gives from the all-zero start that the script pins. core_clear_remote
-# changes the port traces of the reset_sweep run, where an hresetn pulse meets
-# a start that the core has not yet taken, so the target fails on it until a
-# bench run tells a cancelled start from a taken one.
+# is left out too: it takes a start that hresetn should cancel, which the
+# reset_sweep run now checks, so it is no longer a survivor.
 survivors-review-top:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh core_reset_select hold_final_load requant_valid_reset \
-	  filter_read_enable sequencer_cycle_reset list_final_high history_word_load core_clear_remote a_buffer_enable \
+	  filter_read_enable sequencer_cycle_reset list_final_high history_word_load a_buffer_enable \
 	  window_end_armed dealer_bank_load

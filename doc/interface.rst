@@ -306,12 +306,19 @@ flag.
 ``hresetn`` resets the registers, ``IRQ_STATUS`` and the AHB side of the
 crossing. Through a two-stage reset synchronizer in the ``clk`` domain it also
 clears the core side of the crossing, so a start that the core has not yet
-taken is cancelled. A search that the core has already taken runs on with its
-own copy of the parameters and sends its candidates, but raises no
-``IRQ_STATUS.done``. A start written after ``hresetn`` waits until that search
-has ended. A start in the first cycle after ``hresetn`` is checked against the
-reset values, so it is refused with reason 1 (stride 0). The parameters must
-be written again before a start.
+taken is cancelled. The AHB side raises a start's request on the second
+``hclk`` edge after its address phase, and the core takes the start on the
+third ``clk`` edge after that. The clear reaches the core side on the second
+``clk`` edge after ``hresetn`` falls, and it also clears a take made on that
+edge. A start is therefore taken when at least two ``clk`` edges fall between
+its request edge and the fall of ``hresetn``, and cancelled with one or none.
+Either boundary can move one edge when the request or the fall lands within a
+flip-flop's setup and hold window of a ``clk`` edge. A search that the core has
+already taken runs on with its own copy of the parameters and sends its
+candidates, but raises no ``IRQ_STATUS.done``. A start written after
+``hresetn`` waits until that search has ended. A start in the first cycle after
+``hresetn`` is checked against the reset values, so it is refused with reason 1
+(stride 0). The parameters must be written again before a start.
 
 Both synchronizers assert and release their clear on an edge of the receiving
 clock. In ``test_mode`` they are bypassed, so both resets act directly.

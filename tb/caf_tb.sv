@@ -1715,26 +1715,71 @@ module caf_tb;
     check_completion(1);
   endtask
 
+  // HRESETN AGAINST THE START REQUEST
+  // The AHB side raises a start's request on the second hclk edge after its
+  // address phase. The core takes the start when its synchronizer has passed
+  // the request on, two clk edges later, before the clear that hresetn sends
+  // through the other synchronizer arrives. Near a clk edge either outcome is
+  // allowed, as a flip-flop there can take either value.
+  localparam real SYNC_WINDOW = 0.2;
+
+  real clk_rise_time;
+  int  hresetn_exact;
+  int  hresetn_either;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  task automatic clk_edges_since(input real from, output int count, output bit near_edge);
+    real since;
+    real phase;
+    real gap;
+    since = clk_rise_time - from;
+    count = since > 0.0 ? int'($ceil(since / clk_period)) : 0;
+    phase = since - $floor(since / clk_period) * clk_period;
+    gap = $realtime - clk_rise_time;
+    near_edge = phase < SYNC_WINDOW || clk_period - phase < SYNC_WINDOW ||
+                gap < SYNC_WINDOW || clk_period - gap < SYNC_WINDOW;
+  endtask
+
   // one start, one reset pulse at a given time after its address phase
   task automatic sweep_point(input int slot, input bit hclk_reset, input real offset, input int span_cycles);
     int s;
     int edges;
+    int request_edges;
+    bit near_edge;
+    bit taken;
     write_case_parameters(slot);
     s = expect_search(slot, 1'b0);
     edges = ctrl_address_edges;
+    request_edges = 0;
+    near_edge = 1'b0;
     fork
       reg_write(REG_CTRL, 32'h1);
       begin
         wait (ctrl_address_edges != edges);
         #(offset);
-        if (hclk_reset) pulse_hresetn(HRESETN_MIN);
-        else pulse_rst_n(RST_N_MIN);
+        if (hclk_reset) begin
+          clk_edges_since(ctrl_address_time + 2.0 * HCLK_PERIOD, request_edges, near_edge);
+          pulse_hresetn(HRESETN_MIN);
+        end else begin
+          pulse_rst_n(RST_N_MIN);
+        end
       end
     join
     repeat (60) @(posedge hclk);
     if (hclk_reset) begin
       if (search_req_seen[s] > 1) fail($sformatf("hresetn %0.2f ns after a start: %0d requests", offset, search_req_seen[s]));
-      reg_expect(REG_STATUS, search_req_seen[s] == 1 ? STATUS_BUSY : 32'h0, STATUS_FLAGS,
+      taken = search_req_seen[s] == 1;
+      if (near_edge) begin
+        hresetn_either++;
+      end else begin
+        hresetn_exact++;
+        if (taken != (request_edges >= 2)) begin
+          fail($sformatf("hresetn %0.2f ns after a start, %0d clk edges after its request: %s", offset, request_edges,
+                         taken ? "taken, not cancelled" : "cancelled, not taken"));
+        end
+      end
+      reg_expect(REG_STATUS, taken ? STATUS_BUSY : 32'h0, STATUS_FLAGS,
                  $sformatf("STATUS after hresetn %0.2f ns after a start", offset));
       reg_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after hresetn");
       if (search_req_seen[s] == 1) begin
@@ -1770,6 +1815,8 @@ module caf_tb;
     int span_hclk;
     int points;
     real fractions [8] = '{0.04, 0.17, 0.29, 0.41, 0.53, 0.66, 0.78, 0.91};
+    hresetn_exact = 0;
+    hresetn_either = 0;
     load_case(0, case_choice == "" ? "short" : case_choice);
     bring_up();
     write_case_parameters(0);
@@ -1802,7 +1849,9 @@ module caf_tb;
         end
       end
     end
-    $display("%0d reset points swept", points);
+    $display("%0d reset points swept, hresetn outcome checked exactly at %0d and either allowed at %0d", points,
+             hresetn_exact, hresetn_either);
+    if (hresetn_exact == 0) fail("no hresetn point away from a clk edge");
   endtask
 
   task automatic test_both_resets();
