@@ -1076,6 +1076,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,545 top
      - one ``make signoff`` from a clean clone with release 1.8's testbench (the sample-period sweep of the core reset run), 2 h 35 min beside C20 and the review runs; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; bench, gate-level runs and coverage pass at both levels (coverage as before); mutants: caf_part 29 of 30 and 18 of 20, caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.8 (Traced review-draw survivors)
+   * - C22
+     - both
+     - d5d4d91
+     - GDS, sign-off, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone in a new session, 2 h 22 min, partly beside the review runs Y14 to Y18; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; mutants: caf_top 25 of 30 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log, and each cone proof of the ``spread`` logs under ``prlimit --cpu=19``; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` among them (Hand-over fix and the mutant bar)
    * - Y1
      - caf_top
      - 59beb1f (C16's clone), sign-off 1.6d
@@ -1219,6 +1230,83 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - the six mutations trace every port the same in all twelve runs, reached in 1, 10, 9, 10, 5 and 10 runs, as in Y12; SURVIVORS PASS in 1,172 s at 4 jobs beside a CI run
+   * - Y14
+     - both
+     - 6042ee2
+     - port traces of eleven caf_top review-draw survivors
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``make survivors-review-top`` as first written, 4 jobs, 1,747 s: ten trace every port the same in all twelve runs; ``core_clear_remote`` (seed 3, mutant 13) differs in ``reset_sweep`` at clk cycle 17,379 and hclk cycle 6,580, SURVIVORS FAIL (Traced survivors of caf_top's draws)
+   * - Y15
+     - both
+     - 6042ee2
+     - port traces of nine caf_top review-draw survivors and the control
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,859 s: the nine trace the same and are reached in no run, so the script fails on them by its rule; the control mutation differs from clk cycle 24,262 of the workload run (Traced survivors of caf_top's draws)
+   * - Y16
+     - both
+     - 6042ee2
+     - Y14's and Y15's builds from an all-ones start
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a script that is not kept; every trace verdict as in Y14 and Y15; five mutations unreached from zeros are reached (Traced survivors of caf_top's draws)
+   * - Y17
+     - both
+     - 9c64393
+     - ``make survivors``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SURVIVORS PASS, 1,269 s, verdicts and reach as before
+   * - Y18
+     - both
+     - 9c64393
+     - ``make survivors-review``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SURVIVORS PASS, 1,183 s, as in Y13
+   * - Y19
+     - caf_top
+     - 591b5ba
+     - ``reset_sweep`` at 16 hclk phases, design and ``core_clear_remote``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the testbench's exact ``hresetn`` outcome: the design passes at every phase (41 to 48 of 48 points checked exactly, the rest within 0.2 ns of a clk edge); the mutation fails at every phase on 2 or 3 points with one clk edge between request and fall (Traced survivors of caf_top's draws)
+   * - Y20
+     - caf_top
+     - 591b5ba
+     - review draw ``--seed 3`` of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the testbench with the exact ``hresetn`` outcome: 26 of 30 (mutant 13 caught by ``reset_sweep``) and 20 of 20 control mutants, against 25 and 19 in Y10; control 103 set aside by sign-off; 5 min 50 s at 4 jobs (Traced survivors of caf_top's draws)
 
 Records
 -------
