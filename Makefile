@@ -83,7 +83,8 @@ signoff-top:
 
 # Each own check is a prerequisite of its own, so that make -k runs all of
 # them when one fails.
-.PHONY: floorplan-final layers-final handover antenna-strict survivors survivors-review survivors-review-top
+.PHONY: floorplan-final layers-final handover antenna-strict survivors survivors-review survivors-review-top \
+	survivors-review-ones
 signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floorplan-final layers-final \
 	antenna-strict survivors
 
@@ -132,3 +133,11 @@ survivors-review-top:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh core_reset_select hold_final_load requant_valid_reset \
 	  filter_read_enable sequencer_cycle_reset list_final_high history_word_load a_buffer_enable \
 	  window_end_armed dealer_bank_load
+
+# The same from the all-ones start of sign-off's mutant runs, for the review
+# survivors that only such a start reaches: registers without reset that an
+# all-zero start leaves at their reset value, and the junk inputs of
+# both_resets meeting a sequencer out of IDLE.
+survivors-review-ones:
+	SURVIVOR_START=ones SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh done_sync_reset \
+	  done_acknowledge_reset power_data_load a_writes_slot merge_lag_tie pass_last_load pass_lag_load

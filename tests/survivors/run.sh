@@ -3,7 +3,6 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 HERE=tests/survivors
-OUT=build/survivors
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 START=$SECONDS
 
@@ -11,6 +10,15 @@ die() {
   echo "SURVIVORS FAIL: $*"
   exit 1
 }
+
+# START VALUES
+# Sign-off starts its mutant runs from all ones, which reaches registers
+# without reset that an all-zero start leaves alone.
+case ${SURVIVOR_START:-zeros} in
+  zeros) OUT=build/survivors; RESET_VALUE=0 ;;
+  ones) OUT=build/survivors_ones; RESET_VALUE=1 ;;
+  *) die "SURVIVOR_START must be zeros or ones, not ${SURVIVOR_START}" ;;
+esac
 
 # MUTATIONS
 declare -A CHANGE=(
@@ -156,7 +164,7 @@ run_bench() {
   local dir=$OUT/$1
   local run=$2
   local status=0
-  timeout 600 $dir/obj/Vtrace_tb +verilator+seed+1 +verilator+rand+reset+0 +trace=$dir/runs/$run $3 \
+  timeout 600 $dir/obj/Vtrace_tb +verilator+seed+1 +verilator+rand+reset+$RESET_VALUE +trace=$dir/runs/$run $3 \
     +period_ns=$PERIOD_NS > $dir/runs/$run.log 2>&1 || status=$?
   echo $status > $dir/runs/$run.status
 }
@@ -260,6 +268,6 @@ for name in "$@"; do
   echo "SURVIVOR $name $result: $detail; reached in $reached_runs of ${#PLUSARGS[@]} runs, $reached_cycles cycles [${CHANGE[$name]}]"
 done
 
-echo "wall time $((SECONDS - START)) s"
+echo "runs from all ${SURVIVOR_START:-zeros}, wall time $((SECONDS - START)) s"
 echo "SURVIVORS $verdict"
 [ $verdict = PASS ]
