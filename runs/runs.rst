@@ -1307,6 +1307,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - the testbench with the exact ``hresetn`` outcome: 26 of 30 (mutant 13 caught by ``reset_sweep``) and 20 of 20 control mutants, against 25 and 19 in Y10; control 103 set aside by sign-off; 5 min 50 s at 4 jobs (Traced survivors of caf_top's draws)
+   * - Y21
+     - caf_top
+     - 591b5ba
+     - ``make survivors-review-top``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the ten reached review-draw survivors of caf_top trace every port the same in all twelve runs of the new testbench, reach as in Y14; SURVIVORS PASS in 1,870 s at 4 jobs beside C23 (Traced survivors of caf_top's draws)
+   * - Y22
+     - both
+     - c229d90
+     - ``make survivors-review-ones``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - all runs from all ones: ``done_sync_reset``, ``done_acknowledge_reset``, ``power_data_load``, ``a_writes_slot``, ``merge_lag_tie``, ``pass_last_load`` and ``pass_lag_load`` trace every port the same in all twelve runs, reached in 12, 12, 12, 1, 1, 1 and 1; SURVIVORS PASS in 1,859 s at 3 jobs beside C23 (Traced survivors of caf_top's draws)
 
 Records
 -------
