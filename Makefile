@@ -131,8 +131,8 @@ survivors-review:
 # reset_sweep run now checks, so it is no longer a survivor.
 survivors-review-top:
 	SURVIVOR_JOBS=$(SURVIVOR_JOBS) bash tests/survivors/run.sh core_reset_select hold_final_load requant_valid_reset \
-	  filter_read_enable sequencer_cycle_reset list_final_high history_word_load a_buffer_enable \
-	  window_end_armed dealer_bank_load
+	  filter_read_enable history_read_enable sequencer_cycle_reset list_final_high history_word_load \
+	  a_buffer_enable window_end_armed dealer_bank_load
 
 # The same from the all-ones start of sign-off's mutant runs, for the review
 # survivors that only such a start reaches: registers without reset that an

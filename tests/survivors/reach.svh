@@ -26,6 +26,7 @@ int reach_done_sync_reset;
 int reach_a_writes_slot;
 int reach_requant_valid_reset;
 int reach_filter_read_enable;
+int reach_history_read_enable;
 int reach_b_writes_full;
 int reach_sequencer_cycle_reset;
 int reach_list_final_high;
@@ -62,6 +63,7 @@ initial begin
   reach_a_writes_slot = 0;
   reach_requant_valid_reset = 0;
   reach_filter_read_enable = 0;
+  reach_history_read_enable = 0;
   reach_b_writes_full = 0;
   reach_sequencer_cycle_reset = 0;
   reach_list_final_high = 0;
@@ -184,6 +186,8 @@ always @(posedge bench.clk) begin
   if (bench.dut.u_requant.rst_n === 1'b0 && bench.dut.u_requant.rounded_valid !== 1'b0) reach_requant_valid_reset++;
   if (bench.dut.u_filter.u_history.enable === 1'b1 && bench.dut.u_filter.u_history.write === 1'b1)
     reach_filter_read_enable++;
+  if (bench.dut.u_part3.u_history.u_memory.enable === 1'b1 && bench.dut.u_part3.u_history.u_memory.write === 1'b1)
+    reach_history_read_enable++;
   if (bench.dut.u_window.rst_n === 1'b1 && bench.dut.u_window.arm === 1'b0 && bench.dut.u_window.state === 2'd3
       && !(bench.dut.u_window.pair_valid === 1'b1 && bench.dut.u_window.pair_tuser === 1'b1)
       && bench.dut.u_window.frame_done === 1'b1 && bench.dut.u_window.window_end === 1'b1) reach_window_end_armed++;
@@ -277,6 +281,7 @@ final begin
   $fdisplay(reach_file, "a_writes_slot %0d", reach_a_writes_slot);
   $fdisplay(reach_file, "requant_valid_reset %0d", reach_requant_valid_reset);
   $fdisplay(reach_file, "filter_read_enable %0d", reach_filter_read_enable);
+  $fdisplay(reach_file, "history_read_enable %0d", reach_history_read_enable);
   $fdisplay(reach_file, "b_writes_full %0d", reach_b_writes_full);
   $fdisplay(reach_file, "sequencer_cycle_reset %0d", reach_sequencer_cycle_reset);
   $fdisplay(reach_file, "list_final_high %0d", reach_list_final_high);

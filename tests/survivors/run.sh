@@ -46,6 +46,7 @@ declare -A CHANGE=(
   [a_writes_slot]="rtl/part_write_buffer.sv:25: u_part0.u_a_writes.slot[46] (slot 1, bit 22) stuck at 0 for every reader (caf_top --seed 2, mutant 6)"
   [requant_valid_reset]="rtl/top_requant.sv:24: u_requant.q_valid is never reset (caf_top --seed 2, mutant 17)"
   [filter_read_enable]="rtl/caf_sram_64x64.sv:15: '~write' stuck at 1, in the logic of u_filter.u_history.read_data (caf_top --seed 2, mutant 32)"
+  [history_read_enable]="rtl/caf_sram_256x64.sv:20: u_part3.u_history.u_memory.write stuck at 0 in '~write', in the logic of u_part3.u_history.u_memory.read_data (caf_top --seed 1, mutant 28)"
   [b_writes_full]="rtl/part_write_buffer.sv:20: 'count != 3'd4' stuck at 1, in the logic of u_part3.u_b_writes.accept (caf_top --seed 2, control 95)"
   [sequencer_cycle_reset]="rtl/part_sequencer.sv:125: u_part2.u_sequencer.cycle is never reset (caf_top --seed 2, control 100)"
   [list_final_high]="rtl/part_power.sv:222: u_part2.u_power.list_final stuck at 1 (caf_top --seed 2, control 101)"
