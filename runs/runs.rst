@@ -1329,6 +1329,28 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - all runs from all ones: ``done_sync_reset``, ``done_acknowledge_reset``, ``power_data_load``, ``a_writes_slot``, ``merge_lag_tie``, ``pass_last_load`` and ``pass_lag_load`` trace every port the same in all twelve runs, reached in 12, 12, 12, 1, 1, 1 and 1; SURVIVORS PASS in 1,859 s at 3 jobs beside C23 (Traced survivors of caf_top's draws)
+   * - Y23
+     - caf_top
+     - 591b5ba
+     - review draws ``--seed 1`` and ``--seed 2`` of the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the testbench with the exact ``hresetn`` outcome: seed 1 24 of 30 and 17 of 20 (mutant 28 not set aside this time, its cone proof stopped at the CPU limit), seed 2 26 of 30 and 15 of 20 with the survivors of Y10; 12 min at 4 jobs beside C23 (Traced survivors of caf_top's draws)
+   * - Y24
+     - caf_top
+     - 84064e4
+     - port traces of ``history_read_enable``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - seed 1's mutant 28: traces equal in all twelve runs, reached in 10 runs, 69,622 cycles; SURVIVORS PASS in 768 s at 4 jobs beside C23 (Traced survivors of caf_top's draws)
 
 Records
 -------
