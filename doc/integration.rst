@@ -346,8 +346,8 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C21 (one ``make signoff`` from a clean
-checkout of 4d994fc), which carries release 1.8.
+The figures below are from run C23 (one ``make signoff`` from a clean
+checkout of 591b5ba), which carries release 1.9.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
@@ -366,18 +366,21 @@ checkout of 4d994fc), which carries release 1.8.
   than the budget in the table of pins (Pins).
 - Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
   the top beside it, on the same net. The stricter antenna deck then finds
-  no gate over a ratio of 200 in C21's GDS.
+  no gate over a ratio of 200 in C23's GDS.
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
   can be lost. Release 1.1 and later hold the start off until the hand-over.
   Release 1.1 (8cfc154) misses one partition output budget by 0.025 ns and
   has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
   has the top's own clock nets on TopMetal1. Release 1.3 (76f291c),
-  release 1.5 (213099f), release 1.6 (59beb1f) and release 1.7 (60d3b10)
-  have release 1.8's layout at both levels, and releases 1.7 and 1.8
-  differ from release 1.6 in their testbench and review scripts alone. Release 1.4 (4f29068) has the same RTL, constraints and
-  partition, with a top layout that differs after the first ECO round of
-  the route stage, which up to release 1.4 did not always repeat exactly.
+  release 1.5 (213099f), release 1.6 (59beb1f), release 1.7 (60d3b10) and
+  release 1.8 (4d994fc) have release 1.9's layout at both levels, and
+  releases 1.7 to 1.9 differ from release 1.6 in their testbench and
+  review scripts alone, with release 1.9's rule for a start that ``hresetn``
+  meets in the interface note (Resets). Release 1.4 (4f29068) has the same
+  RTL, constraints and partition, with a top layout that differs after the
+  first ECO round of the route stage, which up to release 1.4 did not
+  always repeat exactly.
 
 Sign-off did not cover the following:
 

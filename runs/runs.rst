@@ -1087,6 +1087,17 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 0
      - 519,219 part, 4,295,545 top
      - one ``make signoff`` from a clean clone in a new session, 2 h 22 min, partly beside the review runs Y14 to Y18; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; mutants: caf_top 25 of 30 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log, and each cone proof of the ``spread`` logs under ``prlimit --cpu=19``; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` among them (Hand-over fix and the mutant bar)
+   * - C23
+     - both
+     - 591b5ba
+     - GDS, sign-off, release bars, own checks
+     - +0.329 part, +0.264 top
+     - 0
+     - +0.066 part, +0.058 top
+     - 0
+     - 0
+     - 519,219 part, 4,295,545 top
+     - one ``make signoff`` from a clean clone with release 1.9's testbench (the exact ``hresetn`` outcome of the reset sweep), 2 h 55 min, partly beside C22's own checks, the review runs Y21 to Y24 and a CI run; route databases of both levels byte for byte those of C16, GDS of both levels equal to C16's (``strmcmp``), recorded figures unchanged; bench, gate-level runs and coverage pass at both levels; mutants: caf_part 29 of 30 and 17 of 20 (control 110's proof cut off, proved equivalent in C22), caf_top 25 of 30 and 16 of 20 with the same five survivors, each proof again under ``prlimit --cpu=20`` with an empty log; caf_part SIGNOFF PASS, caf_top SIGNOFF OPEN on the mutant bar only; every own check passes, ``make survivors`` among them; ``--release``: caf_part PASS, caf_top FAIL on the mutant bar alone; ``make handoff`` ran; release 1.9 (Traced survivors of caf_top's draws)
    * - Y1
      - caf_top
      - 59beb1f (C16's clone), sign-off 1.6d

@@ -9,39 +9,48 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top routed, run C21](runs/caf_top_6_final.png)
+![caf_top routed, run C23](runs/caf_top_6_final.png)
 
-**Release 1.8** carries the figures of run C21: one
+**Release 1.9** carries the figures of run C23: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-4d994fc, with `build/` linked to an empty folder. It took 2 h 35 min,
-beside run C20, a clean clone of e64abbb with release 1.7's testbench,
-which wrote C16's route databases again. caf_part ends in SIGNOFF PASS, and
-again with `signoff run --release`. **caf_top is not signed off.**
-It ends in SIGNOFF OPEN, because its mutant check catches 25 of 30 (bar
-85%). Every other check passes, and `--release` fails on that open item
-alone. Sign-off would replace a survivor that changes no output once its
-proof ends, but each of the five proofs stops at a fixed CPU limit that the
-configuration's patience does not lift. The pending row is therefore marked
-as a limit of the tool, and the own check `make survivors` stands in for the
-proofs. It shows every output port tracing the same as in the unmutated
-design, in all twelve bench runs, and that each mutation acts in at least
-one of them. Every own check passed in C21. The commit is tagged
-`release-1.8`. Later commits change only the records, the documents and
-the mutations of `make survivors-review`.
+591b5ba, with `build/` linked to an empty folder. It took 2 h 55 min,
+beside review runs and a CI run. caf_part ends in SIGNOFF PASS, and again
+with `signoff run --release`.
+**caf_top is not signed off.** It ends in SIGNOFF OPEN, because its mutant
+check catches 25 of 30 (bar 85%). Every other check passes, and
+`--release` fails on that open item alone. Sign-off would replace a
+survivor that changes no output once its proof ends, but each of the five
+proofs stops at a fixed CPU limit that the configuration's patience does
+not lift. The pending row is therefore marked as a limit of the tool, and
+the own check `make survivors` stands in for the proofs. It shows every
+output port tracing the same as in the unmutated design, in all twelve
+bench runs, and that each mutation acts in at least one of them. Every own
+check passed in C23. The commit is tagged `release-1.9`. Later commits
+change only the records, the documents and the survivor script, which
+gained the all-ones start of `make survivors-review-ones`.
 
-Release 1.8 differs from release 1.7 (tag `release-1.7`, 60d3b10, run C19)
-in the testbench and the review scripts alone. No bench run had pulsed
-`rst_n` while a partition's A write buffer held a sample. The core reset
-run now abandons twenty searches at every fourth clk edge of one subband
-sample period of the last dwell, each followed by checked searches of two
-cases, and a write-buffer count held through reset fails it. Sign-off's
-own mutant there, the count without reset, empties within the shortest
-reset that the interface allows and still survives. `make survivors-review`
-traces survivors of review draws that change no port value, six since
-commit 0cdb0a8 (record "Top setup and electrical misses by cause", Traced
-review-draw survivors). RTL, constraints and flow are unchanged,
-C21 wrote C16's route databases at both levels byte for byte, and its GDS
-equals C16's (`strmcmp`).
+Release 1.9 differs from release 1.8 (tag `release-1.8`, 4d994fc, run C21)
+in the testbench, the interface note and the review scripts alone. Tracing
+the survivors of caf_top's review draws showed that one of them, seed 3's
+mutant 13, takes a start that `hresetn` should cancel: its request had
+passed the first stage of the core's synchronizer when `hresetn` fell. The
+reset sweep met such starts but accepted either outcome. The interface note
+(Resets) now gives the outcome in clk edges, and the sweep checks it at
+every point away from a clk edge, so the mutant fails the run and seed 3's
+draw catches 26 of 30. The earlier reading of this mutant, that it could
+only delay a start written just after the release, was wrong.
+`make survivors-review-top` traces the other review-draw survivors that
+some run reaches (record "Top setup and electrical misses by
+cause", Traced survivors of caf_top's draws). RTL, constraints and flow are
+unchanged, C23 wrote C16's route databases at both levels byte for byte,
+and its GDS equals C16's (`strmcmp`). Run C22, a clean clone of d5d4d91
+(release 1.8 with later records), did the same.
+
+Release 1.8 had pulsed `rst_n` at every fourth clk edge of one subband
+sample period in the core reset run, where a write-buffer count held
+through reset now fails. Sign-off's own mutant there, the count without
+reset, empties within the shortest reset that the interface allows and
+still survives.
 
 Release 1.7 had added three sequences that review draws of the mutant
 check (`signoff run --seed`) showed the testbench did not play: a search of
@@ -74,7 +83,7 @@ nets on TopMetal1. Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed
 one partition budget by 0.025 ns, and the stricter antenna deck found 14
 gates over 220 in its GDS. Release 1.0 (tag `release-1.0`, c5d46cb, run C5)
 has a hand-over fault in its RTL that `make handover` shows: a start that
-waits for a completion can lose the new search's done. Use release 1.8.
+waits for a completion can lose the new search's done. Use release 1.9.
 
 The RTL is frozen. The RTL changes since freeze and their reasons are in the
 plan (RTL changes after freeze). The run records are in runs/, and the
@@ -83,32 +92,32 @@ cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C21 |
-| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C21 |
-| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C21 |
-| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C21 |
-| Electrical limits | kit limits | every pin within its limits at both levels | C21 |
-| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C21, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C21, `make flat-timing` |
-| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C21, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C21, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C21, `make level-reports` |
-| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C21, `make budgets` |
-| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C21, `make layers-final` |
-| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C21, `make antenna-strict` |
-| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C21 sign-off |
-| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C21 sign-off |
+| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C23 |
+| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C23 |
+| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C23 |
+| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C23 |
+| Electrical limits | kit limits | every pin within its limits at both levels | C23 |
+| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C23, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C23, `make flat-timing` |
+| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C23, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C23, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C23, `make level-reports` |
+| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C23, `make budgets` |
+| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C23, `make layers-final` |
+| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C23, `make antenna-strict` |
+| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C23 sign-off |
+| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C23 sign-off |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C21 |
-| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C21 |
-| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C21, `make level-reports` |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C21, `make scan-flush` |
-| Four-state reset | outputs known after reset | 2,750 checks pass | C21, `make ci-reset` |
-| Start meeting a completion | done and irq before the next request | passes | C21, `make handover` |
-| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C21 |
-| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C21, `make survivors` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C21 |
+| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C23 |
+| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C23 |
+| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C23, `make level-reports` |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C23, `make scan-flush` |
+| Four-state reset | outputs known after reset | 2,750 checks pass | C23, `make ci-reset` |
+| Start meeting a completion | done and irq before the next request | passes | C23, `make handover` |
+| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 85% (90% in C22, where one more proof ended in time), **top 83.3%** and 80% | C23 |
+| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C23, `make survivors` |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C23 |
 
 ## Closed and open
 
@@ -119,15 +128,16 @@ Closed:
   at zero power in a search led by each partition and at equal non-zero
   powers, the mask run searches partitions 0 to 3 each alone, and the core
   reset run pulses `rst_n` at every fourth clk edge of one subband sample
-  period of a dwell, each pulse followed by checked searches. The
-  interface note gives the outcome wherever requests meet, each with a
+  period of a dwell, each pulse followed by checked searches. The reset
+  sweep checks whether `hresetn` cancels or lets run each start that it
+  meets, by the clk-edge rule of the interface note. The interface note gives the outcome wherever requests meet, each with a
   bench check where the bench can see it.
   The hand-over of a completion to a waiting start behaves as the interface
-  note states (`make handover` passes in C21).
-- caf_part: SIGNOFF PASS in C21, from one clean checkout, and with the
+  note states (`make handover` passes in C23).
+- caf_part: SIGNOFF PASS in C23, from one clean checkout, and with the
   release bars. Figures are in runs/signoff.csv.
-- caf_top: every sign-off check but the mutant bar passes in C21.
-- Own checks in C21: flat timing at both corners and in both modes, skew, tap
+- caf_top: every sign-off check but the mutant bar passes in C23.
+- Own checks in C23: flat timing at both corners and in both modes, skew, tap
   spread, insertion delay, hold-buffer share, scan flush, four-state reset,
   the hand-over run, the partition budgets, the floorplan checks, the
   routing layers, the stricter antenna deck and the survivor traces.
@@ -136,24 +146,28 @@ Closed:
   electrical misses by cause", Only the H on the clock layers; first passed
   in C10).
 - Antennas at the partition edges: a top diode beside each partition input
-  pin; the stricter antenna deck finds no gate over 200 in C21's GDS.
+  pin; the stricter antenna deck finds no gate over 200 in C23's GDS.
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan, resets and known limits. `make handoff` ran on C21's
+  modes, scan, resets and known limits. `make handoff` ran on C23's
   databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance) and `make excerpts` (runs/flat_timing.rst, runs/clock_tree.rst),
-  both from C21.
+  both from C23.
 - Review draws of the mutant check (`signoff run --seed`, seeds 1 to 3 at
-  caf_top and 1 and 2 at caf_part, runs Y2, Y4, Y6 and Y10): the three
-  untested sequences that they showed are in the testbench since release
-  1.7. With release 1.8's testbench the draws catch 25, 26 and 25 of 30 at
-  caf_top and 28 and 29 of 30 at caf_part, as with release 1.7's.
-  Eight survivors of the draws were traced (run Y12): six trace every port
-  the same in all twelve runs (`make survivors-review` passes, run Y13),
-  and two need a trigger outside IDLE, which no run has and the schedule
-  rules out.
+  caf_top and 1 and 2 at caf_part, runs Y2, Y4, Y6, Y10, Y20 and Y23): the
+  three untested sequences that they first showed are in the testbench
+  since release 1.7, and the outcome of a start that `hresetn` meets since
+  release 1.9. With release 1.9's testbench the draws catch
+  24, 26 and 26 of 30 at caf_top (runs Y23 and Y20), with release 1.8's
+  25, 26 and 25. Seed 1's one loss is a memory read in write cycles that
+  sign-off set aside in one draw and not in the next. With release 1.8's
+  testbench the draws caught 28 and 29 of 30 at caf_part. Every survivor of the draws but the two in caf_part's
+  saturating clamp was traced. 24 trace every port the same in all twelve
+  runs and act in at least one (`make survivors-review`,
+  `make survivors-review-top` and `make survivors-review-ones`, runs Y13,
+  Y21 and Y22).
 
 Open, in signoff/pending with its figure:
 - caf_top:mutants:all: 25 of 30 mutants caught (83.3%, bar 85%). The
@@ -161,20 +175,18 @@ Open, in signoff/pending with its figure:
   value in any sequence that the interface allows, and `make survivors`
   shows the same traces at every output, with each mutation acting in at
   least one run. Sign-off's proofs of the five stop at a fixed 20 s CPU
-  limit whatever the patience (runs M1, M2, M5, C15 to C21, Y1), so the row's
+  limit whatever the patience (runs M1, M2, M5, C15 to C23, Y1), so the row's
   reason starts with "tool:". This keeps caf_top at SIGNOFF OPEN.
 
-Of the survivors of the review draws, eight were traced: every one of
-caf_part's but the two in the saturating clamp, and the FFT serializer's
-`hold_last` with its next state inverted at caf_top. The others of
-caf_top's draws were read against the RTL and not traced (record "Top setup
-and electrical misses by cause", Review draws of the mutant check and
-Traced review-draw survivors). Seed 3's mutant 13 at caf_top can delay by
-a few cycles a start written within about 160 ns of `hresetn`'s release; no
-check of the interface can see that delay, and the testbench plays no such
-start.
+Four survivors of caf_top's review draws act in no bench run from either
+start, so their equal traces show nothing and they rest on reading the RTL
+alone: two act with `test_mode` high,
+and two need a merge or a B write buffer state that the schedule never
+gives (record "Top setup and electrical misses by cause", Traced survivors
+of caf_top's draws). The all-ones start of `make survivors-review-ones` is
+sign-off's; where `power_data_load` acts from it was not read.
 
-Margins: the thinnest in C21 are flat hold at fast (+0.030 ns), the
+Margins: the thinnest in C23 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
 top's hold at sign-off (+0.058 ns) and flat setup (+0.085 ns). The top's
 route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints
@@ -184,7 +196,7 @@ sign-off setup by 0.002 ns.
 
 The top's detailed-route stage ended once, in trial L1, with a segmentation
 fault in the global router's `endIncremental` after it had written its
-database and picture. C10, C12 to C21, and K7 to K9 ran the same stage
+database and picture. C10, C12 to C23, and K7 to K9 ran the same stage
 cleanly. The cause is not known; a repeat would stop `make signoff` at that
 stage.
 
@@ -198,15 +210,15 @@ The one difference found between the two cases is the heap that the
 detailed router's threads leave behind.
 With glibc's malloc perturbation, which fills every new allocation with one
 pattern, the stage wrote C13's route database byte for byte in K7, K8 and K9
-(7 threads) and in C15 to C21 (8 threads), and the route stage now runs
-with it. This is an inference from ten agreeing runs, not a fault found in
+(7 threads) and in C15 to C23 (8 threads), and the route stage now runs
+with it. This is an inference from twelve agreeing runs, not a fault found in
 the router's code (record "Repeat runs C13 and C14"). The partition's route
 stage, at 4 threads, gave the same database in C12 to C15 without the
-setting and in K10 and C16 to C21 with it, and now runs with it too. C16 and
+setting and in K10 and C16 to C23 with it, and now runs with it too. C16 and
 C17, two clean clones of one commit run side by side, printed the same lines
 but for times and wrote the same GDS at both levels. C18 and C19, run side
 by side in a later session, wrote the same route databases and GDS again,
-and so did C20 and C21 in another.
+and so did C20 and C21 in another, and C22 and C23 in a third.
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
@@ -232,10 +244,12 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
     make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
     make handoff              # hand-off views of both levels, in build/handoff
     make budgets              # partition port budgets in flat timing, each instance
-    make excerpts EXCERPT_RUN=C21 EXCERPT_COMMIT=4d994fc   # runs/flat_timing.rst, runs/clock_tree.rst
+    make excerpts EXCERPT_RUN=C23 EXCERPT_COMMIT=591b5ba   # runs/flat_timing.rst, runs/clock_tree.rst
     make antenna-strict       # the kit's antenna deck made stricter, on the top's GDS
     make survivors            # port traces under caf_top's mutant-check survivors
-    make survivors-review     # the same under four survivors of review draws
+    make survivors-review     # the same under six survivors of review draws
+    make survivors-review-top     # eleven survivors of caf_top's review draws
+    make survivors-review-ones    # seven more, from the all-ones start of sign-off's runs
     make handover             # the bench run of a start meeting a completion
     python3 model/make_cases.py   # regenerates tests/cases from the model
 
@@ -264,7 +278,7 @@ out of the checkout.
 | rtl/ | SystemVerilog of both levels, one module per file |
 | model/ | bit-exact reference model, its self-test, the case generator |
 | tb/ | the self-checking top-level testbench |
-| tests/ | generated test cases, the four-state reset simulation, the scan flush |
+| tests/ | generated test cases, the four-state reset simulation, the scan flush, the hand-over run, the survivor traces |
 | constraints/ | SDC by level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the reports and the floorplan check |
 | signoff/ | sign-off configurations, locked limits, pending list |
