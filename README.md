@@ -26,8 +26,9 @@ the own check `make survivors` stands in for the proofs. It shows every
 output port tracing the same as in the unmutated design, in all twelve
 bench runs, and that each mutation acts in at least one of them. Every own
 check passed in C23. The commit is tagged `release-1.9`. Later commits
-change only the records, the documents and the survivor script, which
-gained the all-ones start of `make survivors-review-ones`.
+change only the records, the documents and the survivor traces: the
+all-ones start of `make survivors-review-ones` and one more mutation in
+`make survivors-review-top`.
 
 Release 1.9 differs from release 1.8 (tag `release-1.8`, 4d994fc, run C21)
 in the testbench, the interface note and the review scripts alone. Tracing
