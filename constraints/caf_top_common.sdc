@@ -48,9 +48,10 @@ set_input_delay {*}$bus -max 9.0 [get_ports {hsel haddr* htrans* hwrite hsize* h
 set_output_delay {*}$bus -min 0.0 [get_ports {hrdata* hreadyout hresp irq}]
 set_output_delay {*}$bus -max 9.0 [get_ports {hrdata* hreadyout hresp irq}]
 
-# The AHB reset is released synchronously to hclk.
+# The AHB reset is released synchronously to hclk, with the bus's 9.0 ns
+# outside.
 set_input_delay {*}$bus -min 0.0 [get_ports hresetn]
-set_input_delay {*}$bus -max [expr {0.4 * $hclk_period}] [get_ports hresetn]
+set_input_delay {*}$bus -max 9.0 [get_ports hresetn]
 
 # SCAN
 # Chains 0 to 9 are in the clk domain, chain 10 in the hclk domain. The tester
@@ -80,6 +81,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Each reset port enters the other domain's reset synchronizer. Its bound adds
 # the port's external delay to the destination period, since the crossing
-# bound alone cannot cover an external delay of 40% of the source period.
-set_max_delay [expr {$clk_period + 0.4 * $hclk_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+# bound alone cannot cover the port's external delay (9.0 ns on hresetn, 40%
+# of the core period on rst_n).
+set_max_delay [expr {$clk_period + 9.0}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 set_max_delay [expr {$hclk_period + 0.4 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks hclk]

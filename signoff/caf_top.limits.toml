@@ -50,7 +50,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq"]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hrdata*", "hreadyout", "hresp", "irq"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]

@@ -40,10 +40,10 @@ reason = "scan chains are stitched by the flow after global placement"
 stage = "layout"
 
 # PORT BUDGETS
-# The locked entries cover the functional interfaces. Clocks, resets, test
-# ports and shift mode are the project's own: resets and scan ports take 40% of
-# the core period outside (hresetn 40% of the AHB period), and in shift mode
-# every port keeps at least the functional budget of the core interfaces.
+# The locked entries cover the functional interfaces, hresetn with the AHB-Lite
+# ports. Clocks, rst_n, test ports and shift mode are the project's own: rst_n
+# and scan ports take 40% of the core period outside, and in shift mode every
+# port keeps at least the functional budget of the core interfaces.
 [[timing.port]]
 name = ["clk", "hclk"]
 driver = "sg13g2_buf_4"
@@ -52,12 +52,6 @@ driver = "sg13g2_buf_4"
 name = ["rst_n", "scan_en", "test_mode", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
