@@ -303,8 +303,9 @@ Reset          Clock    Minimum length
 ============== ======== ============================
 
 Recovery and removal are timed against the input delays of the pin tables.
-In ``test_mode`` the internal reset synchronizers are bypassed, so each reset
-acts directly and scan never drives a reset.
+In ``test_mode`` the release registers are bypassed and the cross-domain
+clears are cut, so each reset acts directly on its own domain alone, neither
+clears the other side of the crossing, and scan never drives a reset.
 
 Views
 -----

@@ -90,9 +90,11 @@ Bits   Field           Meaning
 The capture controller delays channel B by ``bulk_delay`` pairs against
 channel A and marks the first pair of the new window with ``s_axis_tuser``.
 The request rises 2,288 cycles after the last pair of a dwell, for every
-window: the path from the filter to the request register runs on a fixed
-schedule (plan, Request latency), and the capture controller may prefetch up
-to 2,600 cycles.
+window (``req_valid`` is set on the 2,287th ``clk`` edge after the edge that
+takes the last pair, so it is high in the 2,288th cycle after the cycle that
+carries that pair): the path from the filter to the request register runs on
+a fixed schedule (plan, Request latency), and the capture controller may
+prefetch up to 2,600 cycles.
 
 ``req_ready`` is ignored while ``req_valid`` is low. Only one request is
 outstanding at a time, because the next one follows the dwell of the window
@@ -146,10 +148,12 @@ writes to one register the later one wins. A read returns the register as it
 stands in its data phase. A transfer whose address phase ends while
 ``hresetn`` is low is not taken.
 
-The exception is a write to ``CTRL`` while the clock-domain crossing is held in
-reset by ``rst_n`` (see "Resets"). It is answered with the two-cycle ERROR
-response, so ``hreadyout`` is low and ``hresp`` high in the first data-phase
-cycle and both high in the second. The refused-start flag is set with reason 8.
+The exception is a 32-bit write to ``CTRL`` of any value while the
+clock-domain crossing is held in reset by ``rst_n`` (see "Resets"); a byte or
+halfword write then gets OKAY and changes nothing. It is answered with the
+two-cycle ERROR response, so ``hreadyout`` is low and ``hresp`` high in the
+first data-phase cycle and both high in the second. The refused-start flag is
+set with reason 8.
 
 Registers
 ---------
@@ -172,7 +176,8 @@ Offset  Name             Access Fields
 ======= ================ ====== ============================================================
 
 Every RW register resets to 0 on ``hresetn``, except ``LEVELS``, which resets
-to 1, and ``DWELL``, which resets to dwell 1 and warm-up 7. Unused bits read 0.
+to 1, and ``DWELL``, which resets to dwell 1 and warm-up 7. ``STATUS.refused``
+and ``STATUS.reason`` reset to 0. Unused bits read 0.
 A read of ``RESULT_BULK`` returns the bulk delay of the final window of the
 search that last raised done, and 0 after ``hresetn``. A completion that sets
 ``IRQ_STATUS.done`` loads ``RESULT_BULK`` in the same ``hclk`` cycle. If a
@@ -223,7 +228,13 @@ has been handed over.
 The core then:
 
 1. copies the holding register, sets busy and sends the request for level 0,
-   with the registers' bulk delay, mask and grid;
+   with the registers' bulk delay, mask and grid: with the core idle,
+   ``req_valid`` rises on the fifth ``clk`` edge after the ``hclk`` edge on
+   which the AHB side raises the start's request (two cycles after the take).
+   A start that is pending when the eighth candidate beat is taken is taken
+   only once the completion has been handed over, and its level-0 request
+   rises at most 25 ``clk`` edges after the edge that takes that beat, or 32
+   if the synchronizers take their inputs one edge late;
 2. waits for a pair with ``s_axis_tuser`` after the request has been taken;
 3. runs the warm-up segments, which are not accumulated, and then the dwell
    segments (one segment is 32 subband samples, 2,560 cycles at the full rate);
@@ -233,7 +244,9 @@ The core then:
    and continues at step 2;
 6. after the last level, sends the eight candidates on ``m_axis``, clears busy
    and hands the completion and the final bulk delay over to the AHB side,
-   which sets ``IRQ_STATUS.done`` and updates ``RESULT_BULK``.
+   which sets ``IRQ_STATUS.done`` and updates ``RESULT_BULK``. The first
+   candidate beat rises 2,281 cycles after the last pair of the last dwell,
+   counted like the request latency.
 
 ``irq`` is high while ``IRQ_STATUS.done`` and ``IRQ_ENABLE.done`` are both
 set. A completion sets ``IRQ_STATUS.done`` only for a search whose start the
@@ -259,7 +272,8 @@ span                      15 * ``lag_stride`` + ``LANES`` - 1 (new stride)
 limit                     ``lag_start0`` + 15 * ``lag_stride0`` + ``LANES`` - 1 - span
 centre start              L - 7 * ``lag_stride`` - (``LANES`` >> 1), signed (new stride)
 ``lag_start``             centre start clamped to 0 ... limit
-``bulk_delay``            ``bulk_delay`` + 16 * (centre start - ``lag_start``)
+``bulk_delay``            ``bulk_delay`` + 16 * (centre start - ``lag_start``),
+                          wrapping modulo 2^24
 ``mask``                  OR of bit ``subband`` over the valid entries of the list
 ``level``                 ``level`` + 1
 ========================= =====================================================
@@ -276,9 +290,10 @@ their own clock. Neither passes through a synchronizer stage in its own domain,
 so a transfer in the first cycle after a reset's release at the pin is taken.
 
 ``rst_n`` resets the whole core, so a running search is abandoned and no
-candidates or completion follow. The requests, candidates and pairs held in the
-core are dropped, and ``req_valid`` and ``m_axis_tvalid`` are low from the
-assertion on. Pairs are not taken while ``rst_n`` is low. Through a two-stage
+candidates or completion follow. A completion that has not reached
+``IRQ_STATUS.done`` when ``rst_n`` falls can be lost. The requests, candidates
+and pairs held in the core are dropped, and ``req_valid`` and
+``m_axis_tvalid`` are low from the assertion on. Pairs are not taken while ``rst_n`` is low. Through a two-stage
 reset synchronizer in the ``hclk`` domain, ``rst_n`` also clears the AHB side
 of the clock-domain crossing, which cancels a pending start. It leaves the
 registers and ``IRQ_STATUS`` alone. A start write whose address phase falls
@@ -293,7 +308,9 @@ edge after it.
 Address phase of the start ends on             Response Outcome
 ============================================== ======== =====================================
 an edge before ``rst_n`` falls                 OKAY     cancelled, or abandoned if taken
-edge 1 or 2 after the fall                     OKAY     cancelled, no flag and no search
+edge 1 or 2 after the fall                     OKAY     cancelled, no flag and no search;
+                                                        refused with reason 7 if a start is
+                                                        pending
 edge 3 after the fall to edge 2 after the rise ERROR    refused with reason 8
 edge 3 after the rise or later                 OKAY     taken as usual
 ============================================== ======== =====================================
@@ -319,9 +336,17 @@ candidates, but raises no ``IRQ_STATUS.done``. A start written after
 ``hresetn`` waits until that search has ended. A start in the first cycle after
 ``hresetn`` is checked against the reset values, so it is refused with reason 1
 (stride 0). The parameters must be written again before a start.
+If ``hresetn`` is pulsed while ``rst_n`` is held low, it also resets the AHB
+side's copy of ``rst_n``, so the clear comes back on the second ``hclk`` edge
+after the release of ``hresetn``: a ``CTRL`` write whose address phase ends on
+edge 1 or 2 gets OKAY and is checked against the reset values (reason 1), and
+one from edge 3 on gets ERROR and reason 8, so no start is accepted in those
+two cycles.
 
 Both synchronizers assert and release their clear on an edge of the receiving
-clock. In ``test_mode`` they are bypassed, so both resets act directly.
+clock. In ``test_mode`` the release registers are bypassed and the
+cross-domain clears are cut, so each reset acts directly on its own domain
+alone and neither clears the other side of the crossing.
 
 ==================== ============================ ================================
 Reset                Minimum length               Set by
