@@ -48,7 +48,8 @@ ci-early: part-place top-place
 
 ci-floorplan: part-place top-place
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/4_place.odb openroad -exit -no_init flow/check_floorplan.tcl
-	LEVEL=caf_top ODB=$(BUILD)/caf_top/4_place.odb openroad -exit -no_init flow/check_floorplan.tcl
+	LEVEL=caf_top ODB=$(BUILD)/caf_top/4_place.odb PART_ODB=$(BUILD)/caf_part/4_place.odb \
+		openroad -exit -no_init flow/check_floorplan.tcl
 
 ci-reset:
 	bash tests/reset_x/run.sh
@@ -90,7 +91,8 @@ signoff-own: ci-reset handover scan-flush level-reports flat-timing budgets floo
 
 floorplan-final:
 	LEVEL=caf_part ODB=$(BUILD)/caf_part/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
-	LEVEL=caf_top ODB=$(BUILD)/caf_top/6_final.odb openroad -exit -no_init flow/check_floorplan.tcl
+	LEVEL=caf_top ODB=$(BUILD)/caf_top/6_final.odb PART_ODB=$(BUILD)/caf_part/6_final.odb \
+		openroad -exit -no_init flow/check_floorplan.tcl
 
 layers-final:
 	python3 flow/check_layers.py $(BUILD)/caf_top/6_final.def
@@ -101,6 +103,12 @@ layers-final:
 ANTENNA_GDS ?= $(BUILD)/caf_top/6_final.gds
 antenna-strict:
 	bash flow/antenna_strict.sh $(ANTENNA_GDS) caf_top $(BUILD)/antenna
+
+# Doctored copies of built databases that the utilization and hold-cell
+# checks must fail on. Not part of CI or make signoff.
+.PHONY: bad-inputs
+bad-inputs:
+	BUILD=$(BUILD) bash tests/bad_inputs/run.sh
 
 # A start that waits for a completion's hand-over, in a bench run of its own.
 handover:

@@ -106,7 +106,7 @@ Ports                   Dir Centre x (um)             Clock In min/max   Out min
 ``m_axis_tlast``        out 1,292.64                  clk                0.0 / 3.75   20 fF
 ``m_axis_tdata[63:0]``  out 1,294.56 to 1,415.52      clk                0.0 / 3.75   20 fF
 ``hclk``                in  1,569.12                  clock                           buf_4
-``hresetn``             in  1,571.04                  hclk  0.0 / 8.0                 buf_4
+``hresetn``             in  1,571.04                  hclk  0.0 / 9.0                 buf_4
 ``hsel``                in  1,572.96                  hclk  0.0 / 9.0                 buf_4
 ``hready``              in  1,574.88                  hclk  0.0 / 9.0                 buf_4
 ``htrans[1:0]``         in  1,576.80 to 1,578.72      hclk  0.0 / 9.0                 buf_4
@@ -129,9 +129,9 @@ holds when counted from the register nearest the mean arrival over both
 levels, as flat timing does; that register launched 0.167 ns later than the
 top's own in trial L1.
 
-The resets and scan ports get 40% of their clock's period outside. In shift
-mode that is 16.0 ns of the 40 ns period, and every other delay stays as in
-the tables. ``scan_en`` and ``test_mode`` are constant in each mode, so their
+``rst_n`` and the scan ports get 40% of their clock's period outside, and
+``hresetn`` the bus's 9.0 ns. In shift mode the 40% is 16.0 ns of the 40 ns
+period, and every other delay stays as in the tables. ``scan_en`` and ``test_mode`` are constant in each mode, so their
 delays bind only where the flow leaves them free.
 
 Clock
@@ -249,7 +249,7 @@ late. The clocks are asynchronous. Each crossing passes a two-stage
 synchronizer or is data held and qualified by one, so every path between them
 is bounded by the period of its destination clock, without clock latency, and
 has no hold check. The reset that enters the other domain's synchronizer gets
-that bound plus its own external delay (15.5 ns from ``hresetn`` to ``clk``
+that bound plus its own external delay (16.5 ns from ``hresetn`` to ``clk``
 and 23.0 ns from ``rst_n`` to ``hclk`` in func).
 
 Scan

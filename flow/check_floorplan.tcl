@@ -1,5 +1,6 @@
 # Usage: openroad -exit -no_init flow/check_floorplan.tcl with env LEVEL (caf_part or
-# caf_top), ODB (a placed database) and optional UTIL_MIN and UTIL_MAX in percent.
+# caf_top), ODB (a placed database) and, at caf_top, PART_ODB (the partition's
+# database of the same stage).
 # Holds a placed database to the plan's floorplan and scan rules; exits 1 on any miss.
 
 source flow/outline.tcl
@@ -39,25 +40,64 @@ set width [expr {$die_x1 - $die_x0}]
 set height [expr {$die_y1 - $die_y0}]
 
 # UTILIZATION
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    set cell_area [expr {$cell_area + $area}]
+# The plan's figure (Floorplan): the placed standard cells of both levels plus
+# the 13 SRAMs, over the top's core area. The outline was fixed at RTL freeze
+# for 52%, and the check holds the figure to 52% +/- 2 points (plan,
+# Floorplan, gives the reason). Every instance that is not a macro or fill
+# (CORE_SPACER) is a cell, as in the level reports. At caf_top each caf_part
+# instance counts with the cells and SRAMs of the partition database PART_ODB,
+# which must be of the same stage, not with its outline; at caf_part the
+# partition's own share of its core is reported only.
+set util_target 52.0
+set util_min 50.0
+set util_max 54.0
+proc area_figures {block} {
+  set dbu [$block getDefUnits]
+  set cells 0.0
+  set srams 0.0
+  set sram_count 0
+  set parts 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] eq "caf_part"} {
+      incr parts
+    } elseif {[$master isBlock]} {
+      set srams [expr {$srams + $area}]
+      incr sram_count
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+      set cells [expr {$cells + $area}]
+    }
   }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  return [list $cells $srams $sram_count $parts $core_area]
 }
-set util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "info  core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-  $core_area $cell_area $macro_area $util]
-if {[info exists ::env(UTIL_MIN)]} {
-  check [expr {$util >= $::env(UTIL_MIN) && $util <= $::env(UTIL_MAX)}] \
-    [format "utilization %.1f%% within %s%% to %s%%" $util $::env(UTIL_MIN) $::env(UTIL_MAX)]
+lassign [area_figures $block] cell_area sram_area sram_count part_count core_area
+if {$level eq "caf_part"} {
+  puts [format "info  partition core %.1f um2, cells %.1f um2, %d SRAMs %.1f um2, %.1f%% of its core" \
+    $core_area $cell_area $sram_count $sram_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
+} else {
+  if {![info exists ::env(PART_ODB)] || ![file readable $::env(PART_ODB)]} {
+    check 0 "utilization: no partition database (PART_ODB) to count the partitions' cells"
+  } else {
+    set part_db [odb::dbDatabase_create]
+    odb::read_db $part_db $::env(PART_ODB)
+    set part_block [[$part_db getChip] getBlock]
+    lassign [area_figures $part_block] part_cells part_srams part_sram_count
+    check [expr {[$part_block getName] eq "caf_part"}] "partition database $::env(PART_ODB) holds [$part_block getName]"
+    set all_cells [expr {$cell_area + $part_count * $part_cells}]
+    set all_srams [expr {$sram_area + $part_count * $part_srams}]
+    set all_sram_count [expr {$sram_count + $part_count * $part_sram_count}]
+    puts [format "info  top core %.1f um2; top cells %.1f um2; %d partitions of %.1f um2 of cells; %d SRAMs %.1f um2" \
+      $core_area $cell_area $part_count $part_cells $all_sram_count $all_srams]
+    check [expr {$part_count == 4 && $all_sram_count == 13}] \
+      "utilization counts 4 partitions and 13 SRAMs ($part_count and $all_sram_count)"
+    set util [expr {100.0 * ($all_cells + $all_srams) / $core_area}]
+    check [expr {$util >= $util_min && $util <= $util_max}] \
+      [format "utilization %.1f%% (cells of both levels and the SRAMs over the top core), target %.0f%%, within %.0f%% to %.0f%%" \
+        $util $util_target $util_min $util_max]
+  }
 }
 
 # Edge of a block pin: the side of the die its first shape touches.

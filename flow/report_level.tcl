@@ -192,9 +192,14 @@ if {$level eq "caf_top"} {
 }
 
 # HOLD BUFFERS
-# repair_timing -hold names its cells hold1, hold2 and so on. RTL registers
-# such as the top's hold array also start with hold, so the name must end
-# in the number. Fill and decap cells are not counted as standard cells.
+# Every cell that the flow inserts for hold counts: repair_timing -hold names
+# its cells hold1, hold2 and so on, and the partition's route stage puts a
+# delay cell named hold_delay (with a number that insert_buffer may append) in
+# front of each endpoint that repair leaves under its margin. Any other delay
+# cell (sg13g2_dlygate*) counts too, since it serves no purpose but delay. RTL
+# registers such as the top's hold array also start with hold, so a name must
+# be one of those two forms. Fill and decap cells are not counted as standard
+# cells.
 set dbu [$block getDefUnits]
 proc area {inst} {
   set master [$inst getMaster]
@@ -203,15 +208,26 @@ proc area {inst} {
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set hold_kinds [dict create repair 0 delay_step 0 other_delay 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [area $inst]}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    set hold_area [expr {$hold_area + [area $inst]}]
-    incr hold_count
+  set name [$inst getName]
+  if {[regexp {^hold[0-9]+$} $name]} {
+    dict incr hold_kinds repair
+  } elseif {[regexp {^hold_delay(_?[0-9]+)?$} $name]} {
+    dict incr hold_kinds delay_step
+  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+    dict incr hold_kinds other_delay
+  } else {
+    continue
   }
+  set hold_area [expr {$hold_area + [area $inst]}]
+  incr hold_count
 }
+puts [format "hold cells: %d from repair_timing -hold (hold<N>), %d from the delay-cell step (hold_delay), %d other delay cells" \
+  [dict get $hold_kinds repair] [dict get $hold_kinds delay_step] [dict get $hold_kinds other_delay]]
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 check_result [expr {$hold_share < $hold_limit}] [format "hold buffers %d, %.1f um2, %.2f%% of %.1f um2 of standard cells (target under %s%%)" \
   $hold_count $hold_area $hold_share $cell_area $hold_limit]
