@@ -1362,6 +1362,50 @@ any hold repair. Areas are placed cell area plus macros, in um2.
      - 
      - 
      - seed 1's mutant 28: traces equal in all twelve runs, reached in 10 runs, 69,622 cycles; SURVIVORS PASS in 768 s at 4 jobs beside C23 (Traced survivors of caf_top's draws)
+   * - P14
+     - both
+     - 3b37fe5
+     - both levels to GDS (stopped in caf_part's sign-off)
+     - +0.101 top (flow)
+     - 0
+     - +0.079 top (flow, fast)
+     - 0
+     - 
+     - 
+     - pilot of ``hresetn`` at the bus's 9.0 ns, on a new machine, 8 threads: the partition's route database is C16's (fe7c273b) and the top's is C16's too (c4ece3a8), so the new input delay changed no repair; stopped once C24 had reached the same point (Reset budget, utilization and hold cells)
+   * - F1
+     - caf_top
+     - 3b37fe5 with 839181d's floorplan check
+     - ``make ci-floorplan`` at 4 threads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the plan's utilization figure at placement: top cells 540,030.8 um2, four partitions of 327,372.2 um2, 13 SRAMs 733,673.7 um2 over 4,903,071.3 um2, 52.7%, within 50% to 54%; 57 checks, 0 failed (Reset budget, utilization and hold cells)
+   * - H2
+     - caf_top
+     - P14's final database
+     - ``hresetn`` paths in OpenSTA, slow, the flow's extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - recovery at the AHB registers +7.12 ns with 9.0 ns outside (+8.12 with 8.0), removal +0.75 ns either way; the bound into the clk side's reset synchronizer +5.65 ns with 16.5 ns as with 15.5 (Reset budget, utilization and hold cells)
+   * - B2
+     - both
+     - 839181d
+     - ``make bad-inputs`` on P14's databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - each own check seen to fail: half the top's cells removed, utilization 47.2% (FAIL); no partition database (FAIL); 3,000 cells named ``hold_delay_<N>`` and 1,869 buffers given the delay cell's master, 5,384 hold cells, 19.17% (FAIL), where the count of ``hold<N>`` alone gives 515 and 2.3%; 7 s (Reset budget, utilization and hold cells)
 
 Records
 -------
