@@ -347,8 +347,8 @@ pointed at the databases of a recorded run.
 Known limits
 ------------
 
-The figures below are from run C23 (one ``make signoff`` from a clean
-checkout of 591b5ba), which carries release 1.9.
+The figures below are from run C24 (one ``make signoff`` from a clean
+checkout of 839181d), which carries release 1.10.
 
 - ``caf_part`` passes sign-off, also with the release bars: setup
   +0.329 ns, hold +0.066 ns.
@@ -358,7 +358,12 @@ checkout of 591b5ba), which carries release 1.9.
   in all bench runs, and each acts in at least one. Setup +0.264 ns, hold
   +0.058 ns at sign-off, timed with the partition's Liberty views. Flat
   timing across both levels, with sign-off's extraction and the kit's own
-  Liberty, meets setup by 0.085 ns and hold by 0.030 ns.
+  Liberty, meets setup by 0.085 ns and hold by 0.030 ns. ``hresetn`` is
+  timed with 9.0 ns outside, as the rest of the bus.
+- The placed cells of both levels and the 13 SRAMs fill 56.0% of the top
+  core on the final layout, against the 52% that sized the outline (52.7%
+  at placement); the clock trees and hold cells that follow placement make
+  the difference.
 - Skew across the ``clk`` domain is 0.504 ns at slow against 0.7 ns.
 - The H runs on Metal5 and TopMetal1, and the top's own clock nets below it
   on Metal1 to Metal5 with its signals (``make layers-final`` passes). Up to
@@ -367,7 +372,7 @@ checkout of 591b5ba), which carries release 1.9.
   than the budget in the table of pins (Pins).
 - Every partition input pin has an antenna diode (``sg13g2_antennanp``) in
   the top beside it, on the same net. The stricter antenna deck then finds
-  no gate over a ratio of 200 in C23's GDS.
+  no gate over a ratio of 200 in C24's GDS.
 - Release 1.0 (c5d46cb) takes a start that waits for a completion in the
   completion's own cycle, so with synchronizer skew the new search's done
   can be lost. Release 1.1 and later hold the start off until the hand-over.
@@ -375,10 +380,12 @@ checkout of 591b5ba), which carries release 1.9.
   has 14 gates over 220 in the stricter antenna deck. Release 1.2 (5ee125d)
   has the top's own clock nets on TopMetal1. Release 1.3 (76f291c),
   release 1.5 (213099f), release 1.6 (59beb1f), release 1.7 (60d3b10) and
-  release 1.8 (4d994fc) have release 1.9's layout at both levels, and
-  releases 1.7 to 1.9 differ from release 1.6 in their testbench and
-  review scripts alone, with release 1.9's rule for a start that ``hresetn``
-  meets in the interface note (Resets). Release 1.4 (4f29068) has the same
+  release 1.8 (4d994fc) and release 1.9 (591b5ba) have release 1.10's
+  layout at both levels, and releases 1.7 to 1.9 differ from release 1.6 in
+  their testbench and review scripts alone, with release 1.9's rule for a
+  start that ``hresetn`` meets in the interface note (Resets). Up to
+  release 1.9, ``hresetn`` was timed with 8.0 ns outside and a bound of
+  15.5 ns into ``clk``. Release 1.4 (4f29068) has the same
   RTL, constraints and partition, with a top layout that differs after the
   first ECO round of the route stage, which up to release 1.4 did not
   always repeat exactly.

@@ -21,7 +21,7 @@ caf_top,die_area_um2,4.98302e+06
 caf_top,excepted_endpoints,444
 caf_top,exceptions,8
 caf_top,hold_slack_ns,0.057664
-caf_top,max_delays_ns,162
+caf_top,max_delays_ns,212
 caf_top,period_ns,7.5
 caf_top,power_mw,101.684
 caf_top,setup_slack_ns,0.263536

@@ -9,13 +9,13 @@ and subband cells, and asks the capture controller for a narrower window after
 every dwell. The top level `caf_top` holds four instances of `caf_part`, 13
 SRAMs in all, and the AHB-Lite control registers.
 
-![caf_top routed, run C23](runs/caf_top_6_final.png)
+![caf_top routed, run C24](runs/caf_top_6_final.png)
 
-**Release 1.9** carries the figures of run C23: one
+**Release 1.10** carries the figures of run C24: one
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of
-591b5ba, with `build/` linked to an empty folder. It took 2 h 55 min,
-beside review runs and a CI run. caf_part ends in SIGNOFF PASS, and again
-with `signoff run --release`.
+839181d, with `build/` linked to an empty folder, on a machine that had not
+run the flow before. It took 2 h 54 min. caf_part ends in SIGNOFF PASS, and
+again with `signoff run --release`.
 **caf_top is not signed off.** It ends in SIGNOFF OPEN, because its mutant
 check catches 25 of 30 (bar 85%). Every other check passes, and
 `--release` fails on that open item alone. Sign-off would replace a
@@ -24,13 +24,31 @@ proofs stops at a fixed CPU limit that the configuration's patience does
 not lift. The pending row is therefore marked as a limit of the tool, and
 the own check `make survivors` stands in for the proofs. It shows every
 output port tracing the same as in the unmutated design, in all twelve
-bench runs, and that each mutation acts in at least one of them. Every own
-check passed in C23. The commit is tagged `release-1.9`. Later commits
-change only the records, the documents and the survivor traces: the
-all-ones start of `make survivors-review-ones` and one more mutation in
-`make survivors-review-top`.
+bench runs, and that each mutation acts in at least one of them.
+**The final layout misses the utilization target**: the plan's figure
+(standard cells of both levels plus the 13 SRAMs over the top core) is
+56.0% against 52% +/- 2 points, so `make signoff` ends failed on its own
+floorplan check. The layout at placement meets it (52.7%); the clock trees
+and hold cells that follow fill the rest, and the outline is fixed. Every
+other own check passed in C24. The commit is tagged `release-1.10`.
 
-Release 1.9 differs from release 1.8 (tag `release-1.8`, 4d994fc, run C21)
+Release 1.10 differs from release 1.9 in the constraints, the own checks
+and the documents. `hresetn` is timed with the AHB-Lite bus's 9.0 ns
+outside in both modes, where it had 8.0 ns, and its bound into the clk
+side's reset synchronizer is 16.5 ns; the locked limits list it with the
+bus. The floorplan check holds the plan's utilization figure, in CI at
+placement and in `make signoff` on the final layout, and the level report
+counts every cell that the flow inserts for hold. The interface and
+integration notes state that test mode cuts the cross-domain clears, and
+give eight rules that they had left out (request and candidate latency
+counts, start-to-request and hand-over delays, the bulk delay's wrap, and
+the `CTRL`, `STATUS` and reset cases). The RTL and the flow scripts are
+unchanged, and C24 wrote C16's route databases at both levels byte for
+byte, as did the pilot P14 (record "Top setup and electrical misses by
+cause", Reset budget, utilization and hold cells).
+
+Release 1.9 (tag `release-1.9`, 591b5ba, run C23) differed from release 1.8
+(tag `release-1.8`, 4d994fc, run C21)
 in the testbench, the interface note and the review scripts alone. Tracing
 the survivors of caf_top's review draws showed that one of them, seed 3's
 mutant 13, takes a start that `hresetn` should cancel: its request had
@@ -45,7 +63,8 @@ some run reaches (record "Top setup and electrical misses by
 cause", Traced survivors of caf_top's draws). RTL, constraints and flow are
 unchanged, C23 wrote C16's route databases at both levels byte for byte,
 and its GDS equals C16's (`strmcmp`). Run C22, a clean clone of d5d4d91
-(release 1.8 with later records), did the same.
+(release 1.8 with later records), did the same. Release 1.9 timed `hresetn`
+with 8.0 ns outside, 1 ns less than the bus.
 
 Release 1.8 had pulsed `rst_n` at every fourth clk edge of one subband
 sample period in the core reset run, where a write-buffer count held
@@ -84,7 +103,7 @@ nets on TopMetal1. Release 1.1 (tag `release-1.1`, 8cfc154, run C6) missed
 one partition budget by 0.025 ns, and the stricter antenna deck found 14
 gates over 220 in its GDS. Release 1.0 (tag `release-1.0`, c5d46cb, run C5)
 has a hand-over fault in its RTL that `make handover` shows: a start that
-waits for a completion can lose the new search's done. Use release 1.9.
+waits for a completion can lose the new search's done. Use release 1.10.
 
 The RTL is frozen. The RTL changes since freeze and their reasons are in the
 plan (RTL changes after freeze). The run records are in runs/, and the
@@ -93,32 +112,33 @@ cause".
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C23 |
-| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C23 |
-| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C23 |
-| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C23 |
-| Electrical limits | kit limits | every pin within its limits at both levels | C23 |
-| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C23, `make flat-timing` |
-| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C23, `make flat-timing` |
-| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C23, `make flat-timing` |
-| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C23, `make flat-timing` |
-| Hold buffers | under 10% of cell area | 2.41% partition, 1.37% top | C23, `make level-reports` |
-| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C23, `make budgets` |
-| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C23, `make layers-final` |
-| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C23, `make antenna-strict` |
-| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C23 sign-off |
-| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C23 sign-off |
+| Sign-off, caf_part | SIGNOFF PASS | PASS, and PASS with `--release` | C24 |
+| Sign-off, caf_top | SIGNOFF PASS | **OPEN**: every check passes but the mutant bar; `--release` fails on it | C24 |
+| Core clock, caf_part | 7.5 ns | setup +0.329 ns, hold +0.066 ns at sign-off | C24 |
+| Core clock, caf_top | 7.5 ns | setup +0.264 ns, hold +0.058 ns at sign-off (Liberty views of the partition) | C24 |
+| Electrical limits | kit limits | every pin within its limits at both levels | C24 |
+| Flat timing across both levels | setup and hold met | setup +0.085 ns (slow, func), hold +0.030 ns (fast), shift met by 14.18 ns; sign-off's extraction, the kit's Liberty (runs/flat_timing.rst) | C24, `make flat-timing` |
+| Skew across the clk domain, both levels | 0.7 ns | 0.504 ns slow, 0.217 ns fast (runs/clock_tree.rst) | C24, `make flat-timing` |
+| Tap arrival spread | 0.15 ns | 0.010 ns slow, 0.003 ns fast | C24, `make flat-timing` |
+| Insertion delay, pin to any register | 5.1 ns | 3.844 ns slow, 1.608 ns fast | C24, `make flat-timing` |
+| Hold buffers | under 10% of cell area | 2.41% partition (515 cells), 1.37% top (518), counting every cell the flow inserts for hold: `repair_timing`'s, the route stage's delay cells (none in C24) and any other delay cell | C24, `make level-reports` |
+| Port budgets of caf_top | the specification's, `hresetn` with the AHB-Lite bus at 9.0 ns | met at sign-off in both modes; `hresetn` recovery +7.12 ns, its bound into clk (16.5 ns) +5.65 ns (flow's extraction, slow) | C24 sign-off; H2 |
+| Partition port budgets | every group, every instance | all hold; the closest is `scan_in`'s minimum, +0.056 ns at fast against 0.0 ns (runs/budgets.rst) | C24, `make budgets` |
+| Clock routing layers | H on Metal5 and TopMetal1, top tree on Metal1 to Metal5 | 38,016 nets other than the H on Metal1 to Metal5 only; all 18 H nets over 50 um at least 90% on Metal5 and TopMetal1 | C24, `make layers-final` |
+| Stricter antenna deck, top GDS | no gate over 220 | no gate over 200 | C24, `make antenna-strict` |
+| Static IR drop | 1.5% per level | partition VDD 0.066% (0.80 mV), VSS 0.042% (0.51 mV); top VDD 0.25% (3.0 mV), VSS 0.359% (4.30 mV) | C24 sign-off |
+| Power, sustained workload | reported | top 101.7 mW with each partition at 13.14 mW (typical corner, bench run `workload`, no glitch power) | C24 sign-off |
 | Request latency after a dwell | 2,600 cycles | 2,288 cycles on every request, checked exactly | bench, all tests |
 | Pair interval | 5 cycles | 5.0 cycles | bench workload run |
-| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C23 |
-| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C23 |
-| Utilization | reported | top 70.8%, partition 49.2% of the free rows | C23, `make level-reports` |
-| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C23, `make scan-flush` |
-| Four-state reset | outputs known after reset | 2,750 checks pass | C23, `make ci-reset` |
-| Start meeting a completion | done and irq before the next request | passes | C23, `make handover` |
-| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 85% (90% in C22, where one more proof ended in time), **top 83.3%** and 80% | C23 |
-| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C23, `make survivors` |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C23 |
+| Cells per partition | about 17,000 | 16,995 logic cells with LANES = 3, 22,979 placed | C24 |
+| Cells of caf_top | ceiling 35,000 | 25,238 logic cells, 25,962 with buffers and ties, 38,313 placed without fill | C24 |
+| Utilization | 52% (standard cells of both levels plus the 13 SRAMs over the top core, at RTL freeze); the floorplan check holds 50% to 54% | 52.7% at placement; **56.0% on the final layout, a miss**: the clock trees (2.2 points) and hold cells (0.9) come after placement, and the outline is fixed | C24, `make floorplan-final`; placement in F1, `make ci-floorplan` |
+| Scan flush of the final netlists | every chain | 11 of 11 chains pass | C24, `make scan-flush` |
+| Four-state reset | outputs known after reset | 2,750 checks pass | C24, `make ci-reset` |
+| Start meeting a completion | done and irq before the next request | passes | C24, `make handover` |
+| Mutants | 85% of 30, 70% of 20 more | partition 96.7% and 90%, **top 83.3%** and 80% | C24 |
+| Mutant-check survivors of caf_top | no output change | all five trace every output the same in all twelve runs, and each acts in at least one | C24, `make survivors` |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 99.6% and 98.7% | C24 |
 
 ## Closed and open
 
@@ -131,17 +151,25 @@ Closed:
   reset run pulses `rst_n` at every fourth clk edge of one subband sample
   period of a dwell, each pulse followed by checked searches. The reset
   sweep checks whether `hresetn` cancels or lets run each start that it
-  meets, by the clk-edge rule of the interface note. The interface note gives the outcome wherever requests meet, each with a
-  bench check where the bench can see it.
+  meets, by the clk-edge rule of the interface note. The interface note
+  gives the outcome wherever requests meet, each with a bench check where
+  the bench can see it, and the latency and hand-over figures that a bench
+  can check. A reading of the bench for release 1.10 found no exact check of
+  the candidate latency (2,281 cycles), the start-to-request delay or the
+  hand-over bound (25 clk edges), and no run with `test_mode` high.
   The hand-over of a completion to a waiting start behaves as the interface
-  note states (`make handover` passes in C23).
-- caf_part: SIGNOFF PASS in C23, from one clean checkout, and with the
+  note states (`make handover` passes in C24).
+- caf_part: SIGNOFF PASS in C24, from one clean checkout, and with the
   release bars. Figures are in runs/signoff.csv.
-- caf_top: every sign-off check but the mutant bar passes in C23.
-- Own checks in C23: flat timing at both corners and in both modes, skew, tap
-  spread, insertion delay, hold-buffer share, scan flush, four-state reset,
-  the hand-over run, the partition budgets, the floorplan checks, the
-  routing layers, the stricter antenna deck and the survivor traces.
+- caf_top: every sign-off check but the mutant bar passes in C24, timing
+  among them with `hresetn` at the bus's 9.0 ns.
+- Own checks in C24: flat timing at both corners and in both modes, skew, tap
+  spread, insertion delay, hold-buffer share (every hold cell counted), scan
+  flush, four-state reset, the hand-over run, the partition budgets, the
+  floorplan checks but utilization on the final layout, the routing layers,
+  the stricter antenna deck and the survivor traces. `make bad-inputs` shows
+  the utilization and hold-cell checks failing on doctored databases (run
+  B2).
 - Routing layers: the H alone runs on Metal5 and TopMetal1, and the top's
   own clock nets on Metal1 to Metal5 with its signals (record "Top setup and
   electrical misses by cause", Only the H on the clock layers; first passed
@@ -151,11 +179,11 @@ Closed:
 - Hand-off: `make handoff` writes GDS, LEF, netlist, Liberty and SPEF per
   corner and self-contained SDC per mode for both levels. The integration
   notes (doc/integration.rst) give the outline, pins, clock, keep-out, power,
-  modes, scan, resets and known limits. `make handoff` ran on C23's
+  modes, scan, resets and known limits. `make handoff` ran on C24's
   databases.
 - Reports: `make budgets` (partition port budgets in flat timing, each
   instance) and `make excerpts` (runs/flat_timing.rst, runs/clock_tree.rst),
-  both from C23.
+  both from C24.
 - Review draws of the mutant check (`signoff run --seed`, seeds 1 to 3 at
   caf_top and 1 and 2 at caf_part, runs Y2, Y4, Y6, Y10, Y20 and Y23): the
   three untested sequences that they first showed are in the testbench
@@ -171,12 +199,18 @@ Closed:
   Y21 and Y22).
 
 Open, in signoff/pending with its figure:
+- Utilization on the final layout (the project's own row
+  floorplan-final:utilization): the plan's figure is 56.0% in C24 against
+  52% +/- 2 points. The placed design meets it at 52.7%; the clock trees
+  add 2.2 points and the hold cells 0.9 after placement, and the outline is
+  the locked die area. `make signoff` therefore ends failed on its own
+  checks, with this check alone failing.
 - caf_top:mutants:all: 25 of 30 mutants caught (83.3%, bar 85%). The
   hand-over fix moved the draw. None of the five survivors changes a port
   value in any sequence that the interface allows, and `make survivors`
   shows the same traces at every output, with each mutation acting in at
   least one run. Sign-off's proofs of the five stop at a fixed 20 s CPU
-  limit whatever the patience (runs M1, M2, M5, C15 to C23, Y1), so the row's
+  limit whatever the patience (runs M1, M2, M5, C15 to C24, Y1), so the row's
   reason starts with "tool:". This keeps caf_top at SIGNOFF OPEN.
 
 Four survivors of caf_top's review draws act in no bench run from either
@@ -187,7 +221,7 @@ gives (record "Top setup and electrical misses by cause", Traced survivors
 of caf_top's draws). The all-ones start of `make survivors-review-ones` is
 sign-off's; where `power_data_load` acts from it was not read.
 
-Margins: the thinnest in C23 are flat hold at fast (+0.030 ns), the
+Margins: the thinnest in C24 are flat hold at fast (+0.030 ns), the
 partition's `scan_in` minimum at fast (+0.056 ns against its budget), the
 top's hold at sign-off (+0.058 ns) and flat setup (+0.085 ns). The top's
 route stage times `s_axis_*` 0.2 ns tighter than the hand-off constraints
@@ -197,7 +231,7 @@ sign-off setup by 0.002 ns.
 
 The top's detailed-route stage ended once, in trial L1, with a segmentation
 fault in the global router's `endIncremental` after it had written its
-database and picture. C10, C12 to C23, and K7 to K9 ran the same stage
+database and picture. C10, C12 to C24, P14, and K7 to K9 ran the same stage
 cleanly. The cause is not known; a repeat would stop `make signoff` at that
 stage.
 
@@ -211,15 +245,18 @@ The one difference found between the two cases is the heap that the
 detailed router's threads leave behind.
 With glibc's malloc perturbation, which fills every new allocation with one
 pattern, the stage wrote C13's route database byte for byte in K7, K8 and K9
-(7 threads) and in C15 to C23 (8 threads), and the route stage now runs
-with it. This is an inference from twelve agreeing runs, not a fault found in
+(7 threads) and in C15 to C24 and P14 (8 threads), and the route stage now runs
+with it. This is an inference from fourteen agreeing runs, not a fault found in
 the router's code (record "Repeat runs C13 and C14"). The partition's route
 stage, at 4 threads, gave the same database in C12 to C15 without the
-setting and in K10 and C16 to C23 with it, and now runs with it too. C16 and
+setting and in K10, C16 to C24 and P14 with it, and now runs with it too. C16 and
 C17, two clean clones of one commit run side by side, printed the same lines
 but for times and wrote the same GDS at both levels. C18 and C19, run side
 by side in a later session, wrote the same route databases and GDS again,
-and so did C20 and C21 in another, and C22 and C23 in a third.
+and so did C20 and C21 in another, and C22 and C23 in a third. On a
+machine that had not run the flow before, P14 and C24, with `hresetn`'s new
+input delay, wrote the same route databases at both levels, and their GDS
+are equal (`strmcmp`).
 
 Sign-off reads the standard cells' Liberty of the installed flow's platform
 (revision 0.1.3), while the flow and the own checks read the kit's own files
@@ -245,8 +282,10 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the kit's flow rules for extraction in
     make top-gds PART_ABSTRACT_FROM=6_final      # caf_top to GDS
     make handoff              # hand-off views of both levels, in build/handoff
     make budgets              # partition port budgets in flat timing, each instance
-    make excerpts EXCERPT_RUN=C23 EXCERPT_COMMIT=591b5ba   # runs/flat_timing.rst, runs/clock_tree.rst
+    make excerpts EXCERPT_RUN=C24 EXCERPT_COMMIT=839181d   # runs/flat_timing.rst, runs/clock_tree.rst
     make antenna-strict       # the kit's antenna deck made stricter, on the top's GDS
+    make floorplan-final      # floorplan, utilization and scan rules on the final layouts
+    make bad-inputs           # doctored databases that the utilization and hold checks must fail
     make survivors            # port traces under caf_top's mutant-check survivors
     make survivors-review     # the same under six survivors of review draws
     make survivors-review-top     # eleven survivors of caf_top's review draws
